@@ -1,0 +1,76 @@
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+
+# SYNTHESIS
+define run_synthesis
+@echo "1_synth: gatesyn, log in $(FLOW_OUT)/logs/1_synth.log"
+@gatesyn tools/synth.tcl > $(FLOW_OUT)/logs/1_synth.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/1_synth.log; exit 1; }
+@grep -E 'FLOW-040' $(FLOW_OUT)/logs/1_synth.log
+endef
+
+# LAYOUT
+# Each stage runs under a run record and --no-guess, so that it stops at a constraint that matches nothing or an
+# endpoint without timing, and ends non-zero when a check that its hook names fails.
+define run_layout
+echo "$(2): laypnr, log in $(FLOW_OUT)/logs/$(2).log"; \
+FLOW_STAGE=$(2) FLOW_IN=$(3) laypnr -threads $(THREADS) -no_splash -exit --no-guess --run-record $(FLOW_OUT)/logs/$(2).run.json $(1) \
+  > $(FLOW_OUT)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_OUT)/logs/$(2).log; exit 1; }
+endef
+
+FLOW_HOOKS := tools/hooks
+
+# EQUIVALENCE
+# The checker refuses paths through the build link and inputs in its own folder, so it runs in the real folder with
+# its inputs one folder below. Scan is compared in functional mode, with the scan outputs taken off both sides.
+EQUIVALENCE_DIR = $(realpath $(FLOW_OUT))/eqcheck
+
+define run_equivalence
+@echo "equivalence: eqcheck in $(EQUIVALENCE_DIR)"
+@rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
+  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) \
+  > $(FLOW_OUT)/logs/eqcheck_ref.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/eqcheck_ref.log; exit 1; }
+@python3 tools/drop_ports.py $(1) $(EQUIVALENCE_DIR)/in/net.v scan_out
+@cp -r $(FLOW_OUT)/synth_stages $(EQUIVALENCE_DIR)/in/stages
+@{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIB_FILES),'$(lib)'))]"; \
+  echo "mode: replace"; \
+  if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQUIVALENCE_DIR)/in/ref.findings; \
+    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk']"; \
+  echo "hints: ['in/stages']"; \
+  echo "constants: {scan_en: 0, test_mode: 0}"; \
+  echo "threads: $(THREADS)"; \
+  echo "budget_wall_s: 1200"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"; } > $(EQUIVALENCE_DIR)/job.yaml
+@cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+  grep 'Verdict' eqcheck.out; exit $$status
+endef
+comma := ,
+
+# FLOORPLAN CHECK
+define run_check
+@CHECK_DB=$(1) LIMITS=$(LIMITS) laypnr -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v 'generated-by' | tee $(FLOW_OUT)/logs/check_floorplan.log; \
+  exit $${PIPESTATUS[0]}
+endef
+
+# PICTURES
+# The router draws none, so OpenROAD renders the DEF.
+define run_image
+@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) openroad -no_splash -exit scripts/layout_image.tcl > $(FLOW_OUT)/logs/image.log 2>&1
+endef
+
+# TOOL CHECK
+# These come with the machine, not from a package registry, so a missing one stops the run with its name.
+.PHONY: tools
+tools:
+	@for tool in gatesyn laypnr eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed on this machine; the flow needs it"; exit 1; }; \
+	done
+	@echo "$(SYNTHESIS_VERSION)"; echo "$(LAYOUT_VERSION)"; eqcheck --version | head -1
