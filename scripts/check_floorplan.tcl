@@ -1,0 +1,377 @@
+source flow/settings.tcl
+
+set faults {}
+proc fault {text} {
+  lappend ::faults $text
+  puts "FAIL $text"
+}
+proc pass {text} {
+  puts "PASS $text"
+}
+
+read_db $::env(CHECK_DB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# OUTLINE AND UTILIZATION
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {$core_width * $core_height}]
+if {abs($core_width - 2 * $core_height) > 0.48} {
+  fault [format "core %.2f x %.2f um is no 2:1 rectangle" $core_width $core_height]
+} else {
+  pass [format "core %.2f x %.2f um, 2:1" $core_width $core_height]
+}
+set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
+if {$property eq "NULL"} {
+  fault "the database holds no synthesized cell area"
+} else {
+  set utilization [expr {([$property getValue] + $macro_area) / $core_area}]
+  if {abs($utilization - $floorplan_utilization) > 0.005} {
+    fault [format "floorplan utilization %.1f%%, not %.1f%%" [expr {100 * $utilization}] [expr {100 * $floorplan_utilization}]]
+  } else {
+    pass [format "floorplan utilization %.1f%% of the synthesized cells and macros" [expr {100 * $utilization}]]
+  }
+}
+set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "NOTE placed utilization %.1f%%, cell area %.0f um2" [expr {100 * $placed_utilization}] $cell_area]
+
+# MACROS
+# Each channel's banks hold one picture's pixel half: pair 0 above in R0 with its pins down, pair 1 below in MX.
+set banks {}
+set neighbor {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $bank_master} {
+    if {![regexp $bank_name_pattern [$inst getName] -> picture pair half]} {
+      fault "bank [$inst getName] has no picture, pair and half in its name"
+      continue
+    }
+    dict set banks $picture,$half,$pair $inst
+  } elseif {$master eq $neighbor_master} {
+    lappend neighbor $inst
+  }
+}
+if {[dict size $banks] != 12 || [llength $neighbor] != 1} {
+  fault "found [dict size $banks] banks and [llength $neighbor] neighbor SRAMs, not 12 and 1"
+}
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach side {west east} {
+  set channels [set ${side}_channels]
+  set previous_bottom [$core yMax]
+  foreach channel $channels {
+    lassign $channel picture half
+    if {![dict exists $banks $picture,$half,0] || ![dict exists $banks $picture,$half,1]} {
+      fault "channel $side $picture $half lacks a bank"
+      continue
+    }
+    set upper [dict get $banks $picture,$half,0]
+    set lower [dict get $banks $picture,$half,1]
+    set label "channel $side $picture pixels [expr {$half ? {8-15} : {0-7}}]"
+    if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
+      fault "$label: orientations [$upper getOrient] over [$lower getOrient], not R0 over MX"
+    }
+    set upper_box [$upper getBBox]
+    set lower_box [$lower getBBox]
+    set width [um [expr {[$upper_box yMin] - [$lower_box yMax]}]]
+    if {$width < 60.0 || $width > 80.0} {
+      fault [format "%s: %.2f um wide, outside 60 to 80 um" $label $width]
+    }
+    set in_field [expr {$side eq "west" ? [$upper_box xMin] == [$core xMin] : [$upper_box xMin] > $core_middle}]
+    if {!$in_field || [$upper_box xMin] != [$lower_box xMin]} {
+      fault "$label: banks not in the $side field"
+    }
+    if {[$upper_box yMax] > $previous_bottom} {
+      fault "$label: out of order from north to south"
+    }
+    set previous_bottom [$lower_box yMin]
+    if {[lsearch -glob $faults "$label*"] < 0} {
+      pass [format "%s: R0 over MX, %.2f um wide" $label $width]
+    }
+  }
+}
+set top_bank_edge [tcl::mathfunc::max {*}[lmap {key inst} $banks { [$inst getBBox] yMax }]]
+set strip [um [expr {[$core yMax] - $top_bank_edge}]]
+if {$strip < $north_strip - 3.78 || $strip > $north_strip + 3.78} {
+  fault [format "north strip %.2f um, not %.0f um" $strip $north_strip]
+} else {
+  pass [format "north strip %.2f um" $strip]
+}
+foreach inst $neighbor {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "MX" || [$box yMax] > ([$core yMin] + [$core yMax]) / 2 ||
+      abs(([$box xMin] + [$box xMax]) / 2 - $core_middle) > [$core dx] / 8} {
+    fault "neighbor SRAM not in MX at the south of the centre"
+  } else {
+    pass "neighbor SRAM in MX at the south of the centre"
+  }
+}
+
+# KEEP-OUTS
+set halo [expr {round($macro_halo * $dbu)}]
+set macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach keep_out $macro_boxes {
+    lassign $keep_out x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+if {[llength $intruders]} {
+  fault "[llength $intruders] cells within $macro_halo um of a macro, such as [lrange $intruders 0 2]"
+} else {
+  pass "no cell within $macro_halo um of a macro"
+}
+
+# PINS
+# North: cur, prv, bgi, bgo from west to east, each bus bit 0 first and its valid and ready last.
+proc pins_on_edge {edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set found {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[[$port getNet] getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set on_edge [switch $edge {
+          north { expr {[$box yMax] == [$die yMax]} }
+          south { expr {[$box yMin] == [$die yMin]} }
+        }]
+        if {$on_edge} {
+          lappend found [list [$box xMin] [$port getName] $layer]
+        }
+      }
+    }
+  }
+  lsort -integer -index 0 $found
+}
+proc expand {names} {
+  set expanded {}
+  foreach name $names {
+    if {[[ord::get_db_block] findBTerm $name] ne "NULL"} {
+      lappend expanded $name
+      continue
+    }
+    for {set bit 0} {[[ord::get_db_block] findBTerm "$name\[$bit\]"] ne "NULL"} {incr bit} {
+      lappend expanded "$name\[$bit\]"
+    }
+  }
+  return $expanded
+}
+set north_expected {}
+foreach bus $north_buses {
+  lappend north_expected {*}[expand [list ${bus}_data ${bus}_valid ${bus}_ready]]
+}
+set south_expected [expand $south_pins_lead]
+foreach edge {north south} {
+  set found [pins_on_edge $edge]
+  set names [lmap pin $found { lindex $pin 1 }]
+  set layers [lsort -unique [lmap pin $found { lindex $pin 2 }]]
+  if {$names ne [set ${edge}_expected]} {
+    fault "$edge pins out of order or missing: [llength $names] found, [llength [set ${edge}_expected]] expected"
+  } elseif {$layers ne [set ${edge}_pin_layer]} {
+    fault "$edge pins on $layers, not [set ${edge}_pin_layer]"
+  } else {
+    pass "[llength $names] $edge pins in order on $layers"
+  }
+}
+set placed_ports 0
+foreach port [$block getBTerms] {
+  if {[[$port getNet] getSigType] ni {POWER GROUND}} {
+    incr placed_ports
+  }
+}
+if {$placed_ports != [llength $north_expected] + [llength $south_expected]} {
+  fault "[expr {$placed_ports - [llength $north_expected] - [llength $south_expected]}] ports on neither edge"
+}
+
+# ROUTING LAYERS
+set limits [read [open $::env(LIMITS)]]
+regexp {top_layer\s*=\s*"([^"]+)"} $limits -> top_layer
+regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer
+set tech [$db getTech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $top_supply_layer] getRoutingLevel]
+lassign [split $signal_layers -] lowest highest
+if {[[$tech findLayer $highest] getRoutingLevel] > $top_level || [[$tech findLayer [lindex [split $clock_layers -] 1]] getRoutingLevel] > $top_level} {
+  fault "signal or clock layers $signal_layers, $clock_layers reach above $top_layer"
+} else {
+  pass "signals and clocks on $signal_layers, at most $top_layer"
+}
+set supply_layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
+        lappend supply_layers [$layer getName]
+      }
+    }
+  }
+}
+set supply_pin_layers {}
+foreach port [$block getBTerms] {
+  if {[[$port getNet] getSigType] ni {POWER GROUND}} continue
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend supply_pin_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+if {[llength $supply_layers] || [lsort -unique $supply_pin_layers] ne $top_supply_layer} {
+  fault "supply wires on [lsort -unique $supply_layers], supply pins on [lsort -unique $supply_pin_layers]"
+} else {
+  pass "supply pins on $top_supply_layer, nothing above it"
+}
+
+# SCAN CHAINS
+# Each chain runs from scan_in to scan_out through scan inputs and Q outputs, possibly behind buffers and inverter
+# pairs that repair put in.
+set scan_cells [lmap {plain scan} $scan_flops { set scan }]
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc scan_loads {net} {
+  set loads {}
+  foreach branch [buffered_nets $net] {
+    foreach iterm [$branch getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { lappend loads [$iterm getInst] }
+    }
+  }
+  return $loads
+}
+set on_chains 0
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  if {$port eq "NULL" || $out_port eq "NULL" || [$port getNet] eq "NULL"} {
+    fault "chain $chain has no scan ports"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set loads [scan_loads $net]
+    if {[llength $loads] == 0} break
+    if {[llength $loads] > 1} {
+      fault "chain $chain forks after $length flops"
+      break
+    }
+    set last [lindex $loads 0]
+    incr length
+    set net [[$last findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      fault "chain $chain ends at [$last getName] with no output"
+      break
+    }
+  }
+  set reaches 0
+  foreach branch [buffered_nets $net] {
+    if {"scan_out\[$chain\]" in [lmap term [$branch getBTerms] { $term getName }]} {
+      set reaches 1
+    }
+  }
+  if {!$reaches} {
+    fault "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {$last ne "" && [regexp $synchronizer_pattern [$last getName]]} {
+    set driver [[[$last findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp $synchronizer_pattern [[$driver getInst] getName]]} {
+      fault "chain $chain ends on a synchronizer's first stage"
+    }
+  }
+  incr on_chains $length
+  lappend lengths $length
+}
+set scan_total 0
+set plain_total 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $scan_cells} {
+    incr scan_total
+  } elseif {[$master isSequential] && ![$master isBlock] && [$master getName] ni $scan_exempt_cells} {
+    incr plain_total
+  }
+}
+if {$plain_total} {
+  fault "$plain_total flops without scan"
+}
+if {$on_chains != $scan_total} {
+  fault "$on_chains of $scan_total scan flops on the chains"
+} elseif {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+  fault "chains unbalanced: $lengths"
+} elseif {[llength $lengths] == $scan_chains} {
+  pass "$scan_chains chains of $lengths flops"
+}
+set enable_net [[$block findBTerm scan_en] getNet]
+set enable_fanout [llength [$enable_net getITerms]]
+if {$enable_fanout > 8} {
+  fault "scan_en drives $enable_fanout pins with no buffer tree"
+} else {
+  pass "scan_en drives a buffer tree ($enable_fanout pins at the port)"
+}
+
+# Every scan flop and clock gate takes its scan enable from scan_en.
+set enable_nets [lmap net [buffered_nets $enable_net] { $net getName }]
+set off_enable {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $scan_cells && $master ni $scan_exempt_cells} continue
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL" || [$net getName] ni $enable_nets} {
+    lappend off_enable [$inst getName]
+  }
+}
+if {[llength $off_enable]} {
+  fault "[llength $off_enable] scan flops or clock gates without scan_en, such as [lrange $off_enable 0 2]"
+} else {
+  pass "every scan flop and clock gate is enabled by scan_en"
+}
+
+if {[llength $faults]} {
+  puts "FLOORPLAN CHECK FAIL: [llength $faults] faults"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS"

@@ -1,0 +1,65 @@
+include = "signoff/sultana_mdu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# MACRO PINS
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT*"]
+reason = "the flow platform's Liberty of the 256x64 bank gives A_DOUT a load limit of 6.4e-14 pF, a slip of units; the kit's view and datasheet give 0.064 pF, which the SDC sets"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted at any time, released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives the reset directly, past the synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "set by the tester before a test and held through it; both are low in functional use"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["dec_data[39]"]
+reason = "the spare record bit is zero in the base revision"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/east_channel_order.patch"
+command = "make check-floorplan"
+says = "FLOORPLAN CHECK FAIL"
