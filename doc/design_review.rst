@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who were given only the requirements and
+the plan. A second reading of the plan and the requirements found four more cases (13 to 16). The table gives each failing
+case, its severity, the fix or the reason for none, and the test or run that covers it. The bench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A CTU's header is accepted 7 or more cycles after its first data beat. The array can't start without the context and
+       never catches up, so the last record comes 102 cycles after the last beat, or about 350 if the header follows it.
+     - serious
+     - The ingest holds all three streams until the CTU's header is in the context queue, which has three slots. The bound
+       counts from the last data beat.
+     - ``test=late_headers``: headers late by 0 to 300 cycles, bound asserted on every CTU
+   * - 2
+     - ``bgo_ready`` low for 6 cycles mid-CTU leaves the array 6 beats behind (last record at 101); with ``bgo_ready`` high,
+       waiting for the state beats costs 2 cycles per CTU.
+     - serious
+     - An 8-beat FIFO with registered ready in front of ``bgo``; the ingest holds all three streams while the array stalls.
+       The bound is stated with both output readies high.
+     - ``test=workload`` (258 cycles per CTU and the bound on every CTU), ``test=bgo_stalls``
+   * - 3
+     - CTUs back to back: the next CTU's state beats overwrite the state that the updater and classifier still read.
+     - serious
+     - Two state registers, each freed only after its CTU is classified; state beats wait for a free one.
+     - ``test=bgi_ahead``, every block's class and new state checked against the model
+   * - 4
+     - In the bottom CTU row of 1080 lines the last block row is padding; a quiet CTU would stop at 64x64, a busy one would
+       emit records below the picture.
+     - serious
+     - The header gives the valid block rows. CUs that cross the bottom are split, CUs wholly outside get no record, blocks
+       outside count as not foreground and their background passes through.
+     - ``test=bottom_row``
+   * - 5
+     - ``rst_n`` pulsed at beat 100 of a CTU: later beats are misaligned, and neighbor words never written since power-up
+       are read.
+     - serious
+     - After reset the first beat of each stream is beat 0 of a CTU and the partners restart at a CTU boundary. A
+       per-channel valid flag, cleared by reset and set at CTU (0, 0), guards the neighbor store.
+     - ``test=reset``: reset in mid-CTU at 3 cycles, restart, command in the first cycle after reset
+   * - 6
+     - A clock tree whose leaves have eight sinks leaves no input for the new flops of a later change.
+     - serious
+     - Leaves of at most six sinks around the quadtree engine, classifier and command decoder; the change's threshold is
+       one global register.
+     - floorplan check (spare leaf inputs), from the clock tree stage on
+   * - 7
+     - The neighbor SRAM's clock to output is 6.3 ns at the slow corner, leaving about 1.45 ns.
+     - minor
+     - Its read data is registered at the pins.
+     - placed timing at the slow corner
+   * - 8
+     - ``A_DIN`` and ``A_BM`` need 1.05 ns of hold, and ``A_DOUT`` may drive only 64 fF.
+     - minor
+     - Room for delay cells in the channels; each bit's select and register near its pin.
+     - hold at both corners and the electrical check after routing
+   * - 9
+     - An unregistered ``bgo_ready`` stall would make a 2 mm port-to-port path with 1.5 ns.
+     - minor
+     - The FIFO's registered ready (finding 2).
+     - port budget check in every mode
+   * - 10
+     - A global brightness step of 40 with ``T_PIX`` of 20 marks every block foreground, and the background is never
+       updated.
+     - minor
+     - The count test applies only to a mean offset beyond ``T_LIGHT`` (48 at reset), and the update gate compares
+       ``cur`` with ``prv``, so a lasting step is followed.
+     - ``test=scenes`` (lighting step)
+   * - 11
+     - An object entering a stable block is burned into the background (25 levels with ``k`` of 2).
+     - minor
+     - A pixel of a stable background block is updated only when ``|cur - prv| <= T_PIX``.
+     - ``test=scenes`` (object entering and leaving)
+   * - 12
+     - A header with ``x`` of 30 or 31 would overwrite neighbor words 30 and 31.
+     - minor
+     - No neighbor access for such a header; its records carry the error bit.
+     - ``test=scenes`` (malformed header)
+   * - 13
+     - A quiet bottom-row CTU stops at 64x64 because the "all background" row comes before the "crosses the bottom" row.
+     - serious
+     - The rows are evaluated in order, and "crosses the bottom of the picture: split" is the first.
+     - ``test=bottom_row``
+   * - 14
+     - With ``dec_ready`` low for 400 cycles, the next CTU's classes or nodes overwrite those still in use.
+     - serious
+     - Nodes are loaded only into an idle quadtree engine, and the array holds a CTU's first classes until the previous
+       CTU's are loaded.
+     - ``test=dec_stalls`` (one stall of 400 cycles)
+   * - 15
+     - A large uniform change (a dark vehicle, a covered lens) has ``D`` of 0 and is never foreground.
+     - serious
+     - The count test applies while the mean offset is beyond ``T_LIGHT``, so large uniform changes are foreground and
+       small ones are not.
+     - ``test=scenes`` (dark vehicle)
+   * - 16
+     - A lasting scene change stays foreground for ever and the background never recovers.
+     - serious
+     - A foreground block that matches the previous picture advances its stable count, and the header's refresh bit lets
+       such a block update at count 3 without the per-pixel gate.
+     - ``test=scenes`` (parked object with refresh)
