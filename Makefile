@@ -83,7 +83,7 @@ early: $(PLACED).odb
 	signoff run signoff/sultana_mdu.toml --early $(PLACED).def
 
 bench:
-	signoff run signoff/sultana_mdu.toml --only lock,design,bench
+	signoff run signoff/sultana_mdu.toml --only lock,design,bench,mutants
 
 images: $(PLACED).odb
 	$(call run_image,$(PLACED).def,$(FLOW_OUT)/placed.png)
