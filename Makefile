@@ -26,7 +26,7 @@ STAMP := scripts/stamp
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
 .PHONY: all synth floorplan power_grid scan place_global place place_detail check-floorplan \
-        equivalence early bench ci images clean FORCE
+        equivalence early bench test images clean FORCE
 
 all: place
 
@@ -88,5 +88,5 @@ bench:
 images: $(PLACED).odb
 	$(call run_image,$(PLACED).def,$(FLOW_OUT)/placed.png)
 
-ci:
-	bash .ci/run
+test:
+	bash scripts/test.sh

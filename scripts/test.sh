@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# STEPS
+# The flow stops at a constraint that matches nothing, an endpoint without timing, an illegal macro or a supply pin
+# on no supply net; the later steps then fail too.
+step tools make tools
+step bench make bench
+step flow make place
+step equivalence make equivalence
+step early make early
+step floorplan make check-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
