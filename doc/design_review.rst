@@ -47,7 +47,7 @@ plusargs.
      - serious
      - After reset the first beat of each stream is beat 0 of a CTU and the partners restart at a CTU boundary. A
        per-channel valid flag, cleared by reset and set at CTU (0, 0), guards the neighbor store.
-     - ``test=reset``: reset in mid-CTU at 3 cycles, restart, command in the first cycle after reset
+     - ``test=reset``: reset in mid-CTU at 3 cycles, restart, command in the first cycle after reset; ``test=clock_stop``: resets with the clock stopped, in and out of test mode
    * - 6
      - A clock tree whose leaves have eight sinks leaves no input for the new flops of a later change.
      - serious
@@ -75,7 +75,7 @@ plusargs.
      - minor
      - The count test applies only to a mean offset beyond ``T_LIGHT`` (48 at reset), and the update gate compares
        ``cur`` with ``prv``, so a lasting step is followed.
-     - ``test=scenes`` (lighting step)
+     - ``test=scenes`` (lighting step), ``test=registers``
    * - 11
      - An object entering a stable block is burned into the background (25 levels with ``k`` of 2).
      - minor

@@ -228,3 +228,22 @@ Room for changes
 Around the quadtree engine, the classifier and the command decoder the cell density stays low enough for about 400 cells of
 change. The clock tree's leaves there have at most six sinks, since the kit's fanout limit of 8 also binds clocks and a new
 flop must join an existing leaf. The floorplan check counts these spare leaf inputs.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+Each routing channel holds its own pair select register and the 64 read register bits of its pixel half. Global
+placement keeps them in a region over the channel that stops 80 um short of both channel ends, and the region is
+removed before legalization, which would otherwise treat it as a fence for every other cell. The floorplan check
+counts the registers of each channel.
+
+Clock tree
+~~~~~~~~~~
+
+The sinks of the quadtree engine, the classifier and the command decoder (3,779 of them, the neighbor SRAM among them)
+hang on a subtree of their own with leaves of six, built first and then held while the whole tree is built around
+it with leaves of up to eight and a skew bound of 150 ps. The subtree is balanced with the rest like any branch.
+After the tree the constraints are read again, so that the port budgets count from the mean clock arrival, and
+setup and hold are repaired at the slow and fast corners together, with a hold margin of 0.10 ns for the banks'
+``A_DIN`` and ``A_BM``. The clock check measures latency, skew, each SRAM's clock against its read registers and the
+spare leaf inputs on the routed layout (see the run records).

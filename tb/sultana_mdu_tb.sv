@@ -18,6 +18,7 @@ module sultana_mdu_tb;
   localparam int BGI = 2;
   localparam int RESET_CYCLES = 3;              // minimum reset length
   localparam int RESET_RELEASE_EDGES = 2;       // synchronizer stages
+  localparam int STOPPED_RESET_CYCLES = 4;      // reset length while the clock is stopped
   localparam longint PROGRESS_LIMIT = 3000;
   localparam longint IDLE_CHECK_CYCLES = 100;
   localparam int DETAILED_REPORTS = 10;
@@ -93,6 +94,7 @@ module sultana_mdu_tb;
   bit check_latency = 1'b0;
   bit measure_throughput = 1'b0;
   int long_stall_ctu = -1;
+  bit clock_running = 1'b1;
 
   // CASE DATA
   logic [31:0] info [4];
@@ -111,13 +113,15 @@ module sultana_mdu_tb;
   bit cut [MAX_CTUS];
   bit drain [MAX_CTUS];
   int reset_beat [MAX_CTUS];
+  bit stop_clock [MAX_CTUS];                    // reset with the clock stopped
+  bit test_mode_after [MAX_CTUS];               // test_mode from that reset on
 
   // PROGRESS
   longint cycle = 0;
   longint progress_cycle = 0;
   longint idle_cycles = 0;
-  longint left_reset_cycle = 0;
   int edges_since_release = 0;
+  int release_edges = RESET_RELEASE_EDGES;
   int edges_in_reset = 0;
   bit powered_up = 1'b0;
   bit seeded = 1'b0;
@@ -240,6 +244,10 @@ module sultana_mdu_tb;
         scene = "reset";
         check_latency = 1'b1;
       end
+      "clock_stop": begin
+        scene = "restart";
+        check_latency = 1'b1;
+      end
       "registers": begin
         scene = "registers";
         source_rate = 92;
@@ -292,6 +300,8 @@ module sultana_mdu_tb;
       drain[ctu] = ctu_table[ctu][8];
       cut[ctu] = ctu_table[ctu][9];
       reset_beat[ctu] = int'(ctu_table[ctu][23:16]);
+      stop_clock[ctu] = ctu_table[ctu][10];
+      test_mode_after[ctu] = ctu_table[ctu][11];
       streams_done[ctu] = 0;
       data_done_cycle[ctu] = 0;
       base += record_count[ctu];
@@ -402,11 +412,7 @@ module sultana_mdu_tb;
 
   function automatic void take_command();
     logic [31:0] word = commands[command_index];
-    if (first_command_pending) begin
-      $display("INFO reset: first command accepted %0d cycles after the logic left reset",
-               cycle - left_reset_cycle);
-      first_command_pending = 1'b0;
-    end
+    first_command_pending = 1'b0;
     if (word[31:28] == OP_HEADER) begin
       if (cut[header_index]) begin
         hold_for_reset = 1'b1;
@@ -522,8 +528,42 @@ module sultana_mdu_tb;
     record_index = record_base[next];
     hold_for_reset = 1'b0;
     jump_pending = 1'b0;
-    first_command_pending = 1'b1;
   endfunction
+
+  // Sources drop what they offered before the reset and offer the next CTU and command from the next edge on
+  task automatic flush_sources();
+    cmd_valid <= 1'b0;
+    cur_valid <= 1'b0;
+    prv_valid <= 1'b0;
+    bgi_valid <= 1'b0;
+    cmd_gap_left = 0;
+    cur_gap_left = 0;
+    prv_gap_left = 0;
+    bgi_gap_left = 0;
+    edges_since_release = 0;
+    first_command_pending = 1'b1;
+  endtask
+
+  // The clock stops low after a falling edge, so no edge reaches the block from before rst_n falls until after
+  // it rises. test_mode changes only in that window, while both inputs of the reset bypass are low.
+  task automatic stopped_reset();
+    bit next_test_mode = test_mode_after[cut_ctu];
+    clock_running = 1'b0;
+    #(period_ns * 1ns);
+    rst_n = 1'b0;
+    restart_after_cut();
+    flush_sources();
+    #(period_ns / 4.0 * 1ns);
+    check_reset_outputs("reset assertion with the clock stopped");
+    test_mode = next_test_mode;
+    #(STOPPED_RESET_CYCLES * period_ns * 1ns);
+    rst_n = 1'b1;
+    #(period_ns * 1ns);
+    check_reset_outputs("reset release with the clock stopped");
+    $display("INFO reset: rst_n low for %0d cycles with the clock stopped, test_mode %b from then on",
+             STOPPED_RESET_CYCLES, test_mode);
+    clock_running = 1'b1;
+  endtask
 
   // CLOCK, RESET AND END OF RUN
   function automatic void check_reset_outputs(string when);
@@ -588,7 +628,9 @@ module sultana_mdu_tb;
     fork
       forever begin
         #(period_ns / 2.0 * 1ns);
-        clk = ~clk;
+        if (clock_running || clk) begin
+          clk = ~clk;
+        end
       end
     join_none
 
@@ -596,6 +638,7 @@ module sultana_mdu_tb;
     // until the clock runs, so the first reset is judged only from its second edge on.
     #(period_ns / 4.0 * 1ns);
     rst_n = 1'b0;
+    first_command_pending = 1'b1;
     repeat (RESET_CYCLES + 1) @(negedge clk);
     rst_n = 1'b1;
 
@@ -603,11 +646,17 @@ module sultana_mdu_tb;
       wait (reset_request);
       @(negedge clk);
       reset_request = 1'b0;
-      rst_n = 1'b0;
-      #(period_ns / 4.0 * 1ns);
-      check_reset_outputs("reset assertion in mid-CTU");
-      repeat (RESET_CYCLES) @(negedge clk);
-      rst_n = 1'b1;
+      if (stop_clock[cut_ctu]) begin
+        stopped_reset();
+      end else begin
+        rst_n = 1'b0;
+        restart_after_cut();
+        flush_sources();
+        #(period_ns / 4.0 * 1ns);
+        check_reset_outputs("reset assertion in mid-CTU");
+        repeat (RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+      end
     end
   end
 
@@ -620,6 +669,7 @@ module sultana_mdu_tb;
     bit bgi_moved;
     bit bgo_moved;
     bit dec_moved;
+    bit command_edge;
 
     cycle++;
     if (!seeded) begin
@@ -627,17 +677,21 @@ module sultana_mdu_tb;
       seeded = 1'b1;
     end
 
+    // RESET RELEASE
+    // The logic leaves reset at the second edge after rst_n rises (at once in test mode), cmd_ready rises at the
+    // next edge, and the first command word moves at the edge after that.
+    release_edges = test_mode ? 0 : RESET_RELEASE_EDGES;
     if (!rst_n) begin
       edges_since_release = 0;
       edges_in_reset++;
-    end else if (edges_since_release <= RESET_RELEASE_EDGES) begin
+    end else if (edges_since_release <= release_edges + 2) begin
       edges_since_release++;
-      if (edges_since_release == RESET_RELEASE_EDGES) begin
-        left_reset_cycle = cycle;
+      if (edges_since_release == release_edges + 1) begin
         powered_up = 1'b1;
       end
     end
-    in_reset = !rst_n || edges_since_release <= RESET_RELEASE_EDGES;
+    in_reset = !rst_n || edges_since_release <= release_edges + 1;
+    command_edge = rst_n && edges_since_release == release_edges + 2;
 
     cmd_moved = 1'b0;
     cur_moved = 1'b0;
@@ -647,13 +701,10 @@ module sultana_mdu_tb;
     dec_moved = 1'b0;
     if (in_reset) begin
       if (powered_up || edges_in_reset > 1) begin
-        check_reset_outputs("reset");
+        check_reset_outputs(rst_n ? $sformatf("edge %0d after rst_n rose", edges_since_release) : "reset");
       end
       bgo_held = 1'b0;
       dec_held = 1'b0;
-      if (!rst_n && jump_pending) begin
-        restart_after_cut();
-      end
     end else begin
       if ($isunknown({cur_ready, prv_ready, bgi_ready, cmd_ready, bgo_valid, dec_valid})) begin
         fail($sformatf("unknown handshake output (ready cur %b prv %b bgi %b cmd %b, valid bgo %b dec %b)", cur_ready,
@@ -679,6 +730,14 @@ module sultana_mdu_tb;
       bgi_moved = bgi_valid && bgi_ready === 1'b1;
       bgo_moved = bgo_valid === 1'b1 && bgo_ready;
       dec_moved = dec_valid === 1'b1 && dec_ready;
+      if (command_edge) begin
+        if (cmd_ready !== 1'b1 || !cmd_moved) begin
+          fail($sformatf("edge %0d after rst_n rose: cmd_ready %b, cmd_valid %b, the first command word did not move",
+                         edges_since_release, cmd_ready, cmd_valid));
+        end else begin
+          $display("INFO reset: first command word moved at edge %0d after rst_n rose", edges_since_release);
+        end
+      end
       if (cmd_moved) begin
         take_command();
       end
@@ -707,8 +766,8 @@ module sultana_mdu_tb;
       if (cmd_gap_left > 0) begin
         cmd_gap_left--;
         cmd_valid <= 1'b0;
-      end else if (command_index < command_count && !hold_for_reset && header_due()) begin
-        cmd_gap_left = next_gap(source_rate, source_gap);
+      end else if (command_index < command_count && !hold_for_reset && (first_command_pending || header_due())) begin
+        cmd_gap_left = first_command_pending ? 0 : next_gap(source_rate, source_gap);
         cmd_valid <= cmd_gap_left == 0;
         cmd_data <= commands[command_index];
       end else begin

@@ -175,6 +175,9 @@ class CtuEntry:
     result: object
     cut: bool = False
     drain: bool = False
+    reset_beat: int = RESET_BEAT
+    stop_clock: bool = False
+    test_mode: bool = False
 
 
 class Scene:
@@ -194,7 +197,7 @@ class Scene:
     def reset(self):
         self.model.reset()
 
-    def ctu(self, channel, x, y, picture, refresh=False, header_x=None, cut=False, drain=False):
+    def ctu(self, channel, x, y, picture, refresh=False, header_x=None, cut=False, drain=False, **reset):
         header = channel.header(x, y, picture, refresh, header_x)
         self.word(header.word())
         data = channel.data(x, y, picture)
@@ -206,7 +209,7 @@ class Scene:
             if not header.malformed:
                 channel.keep(x, y, result)
         entry = CtuEntry(header=header, records=[] if cut else result.records, bgo=result.bgo, data=data,
-                         result=result, cut=cut, drain=drain)
+                         result=result, cut=cut, drain=drain, **reset)
         self.ctus.append(entry)
         return entry
 
@@ -233,7 +236,7 @@ class Scene:
         for entry in self.ctus:
             value = len(entry.records) | (int(entry.drain) << 8) | (int(entry.cut) << 9)
             if entry.cut:
-                value |= RESET_BEAT << 16
+                value |= (int(entry.stop_clock) << 10) | (int(entry.test_mode) << 11) | (entry.reset_beat << 16)
             table.append(value)
 
         def save(name, values, digits):
@@ -528,12 +531,72 @@ def reset_scene():
     return scene
 
 
+# Each cut stops the clock in mid-CTU while all three streams and the array are busy. The second cut puts the
+# block into test mode, where rst_n acts without the synchronizer, and the third takes it back.
+def restart_scene():
+    rng = np.random.default_rng(16)
+    scene = Scene("restart")
+    yard = Channel(rng, 1, columns=2, rows=1)
+    yard.sprites.append(textured(rng, 20, 24, {0: (20, 30), 1: (24, 36), 2: (28, 44)}))
+    gate = Channel(rng, 8, columns=2, rows=2)
+    gate.sprites += [
+        textured(rng, 14, 16, {0: (50, 20), 1: (50, 24), 2: (52, 28)}),
+        textured(rng, 10, 12, {0: (110, 40), 1: (112, 44)}),
+        textured(rng, 10, 6, {1: (20, 58)}),
+    ]
+    cuts = (
+        (gate, 0, 1, 0, dict(reset_beat=100, stop_clock=True, test_mode=False)),
+        (yard, 1, 0, 1, dict(reset_beat=37, stop_clock=True, test_mode=True)),
+        (gate, 0, 1, 1, dict(reset_beat=201, stop_clock=True, test_mode=False)),
+    )
+    plan = (
+        raster(yard, 0) + raster(gate, 0)[:2],
+        raster(gate, 0)[2:] + raster(yard, 1)[:1],
+        raster(yard, 1)[1:] + raster(gate, 1)[:2],
+        raster(gate, 1)[2:] + raster(yard, 2),
+    )
+
+    def stale_registers(model):
+        model.registers.update(shift_k=1, t_fg=400)
+
+    scene.write("shift_k", 1)
+    scene.write("t_fg", 400)
+    restarts = []
+    for part, ctus in enumerate(plan):
+        for channel, x, y, picture in ctus:
+            scene.ctu(channel, x, y, picture)
+        if part == len(cuts):
+            break
+        channel, x, y, picture, reset = cuts[part]
+        scene.ctu(channel, x, y, picture, cut=True, drain=True, **reset)
+        flags = (dict(scene.model.store.valid_from), dict(scene.model.store.expected_next))
+
+        def stale_flags(model, flags=flags):
+            model.store.valid_from.update(flags[0])
+            model.store.expected_next.update(flags[1])
+
+        # Registers and neighbor flags must be back at reset values
+        scene.reset()
+        restarts.append(len(scene.ctus))
+        expect(scene.differs(channel, x, y, picture, stale_registers), "restart: register defaults change nothing")
+        if y > 0:
+            expect(scene.differs(channel, x, y, picture, stale_flags), "restart: neighbor flags change nothing")
+        scene.write("shift_k", 1)
+        scene.write("t_fg", 400)
+
+    # The flag is set again by the channel's CTU (0, 0) after a reset
+    expect(any(entry.result.neighbor_effect.get("left") for entry in scene.ctus[restarts[1]:] if not entry.cut),
+           "restart: no CTU after the second reset depends on its left neighbor")
+    return scene
+
+
 SCENES = {
     "traffic": traffic_scene,
     "bottom": bottom_scene,
     "scenes": scenes_scene,
     "registers": registers_scene,
     "reset": reset_scene,
+    "restart": restart_scene,
 }
 
 
