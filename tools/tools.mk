@@ -11,9 +11,15 @@ endef
 # LAYOUT
 # Each stage runs under a run record and --no-guess, so that it stops at a constraint that matches nothing or an
 # endpoint without timing, and ends non-zero when a check that its hook names fails.
+# The router names the technology LEF's rules that it does not apply (DRT-9890: via enclosure preferences, metal
+# density and current density); density and current are judged by sign-off, so these pass.
+NO_GUESS_ALLOW_5_2_detail_route := DRT-9890
+NO_GUESS_ALLOW_6_1_final := DRT-9890
+
 define run_layout
 echo "$(2): laypnr, log in $(FLOW_OUT)/logs/$(2).log"; \
-FLOW_STAGE=$(2) FLOW_IN=$(3) laypnr -threads $(THREADS) -no_splash -exit --no-guess --run-record $(FLOW_OUT)/logs/$(2).run.json $(1) \
+FLOW_STAGE=$(2) FLOW_IN=$(3) laypnr -threads $(THREADS) -no_splash -exit --no-guess \
+  $(if $(NO_GUESS_ALLOW_$(2)),--allow $(NO_GUESS_ALLOW_$(2))) --run-record $(FLOW_OUT)/logs/$(2).run.json $(1) \
   > $(FLOW_OUT)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_OUT)/logs/$(2).log; exit 1; }
 endef
 
@@ -60,10 +66,39 @@ define run_check
   exit $${PIPESTATUS[0]}
 endef
 
+# CLOCK CHECK
+define run_clock_check
+@CHECK_DB=$(1) CHECK_SPEF=$(2) laypnr -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl 2>&1 | \
+  grep -E '^(FIGURE|MACRO|FAIL|CLOCK)' | tee $(FLOW_OUT)/logs/check_clock.log; exit $${PIPESTATUS[0]}
+endef
+
+# VIEWS
+define run_views
+@echo "views $(1): laypnr, log in $(FLOW_OUT)/logs/views_$(1).log"
+@VIEW_CORNER=$(1) VIEWS_OUT=$(VIEWS_OUT) FINAL_DB=$(FINAL).odb FINAL_SPEF=$(FINAL).spef \
+  laypnr -threads $(THREADS) -no_splash -exit scripts/write_views.tcl > $(FLOW_OUT)/logs/views_$(1).log 2>&1 || \
+  { tail -20 $(FLOW_OUT)/logs/views_$(1).log; exit 1; }
+endef
+
 # PICTURES
 # The router draws none, so OpenROAD renders the DEF.
 define run_image
 @QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) openroad -no_splash -exit scripts/layout_image.tcl > $(FLOW_OUT)/logs/image.log 2>&1
+endef
+
+# SIMULATION
+# Four-state runs of the reset and scan checks. Every register, latch and memory starts unknown. The kit's cell
+# models take FUNCTIONAL and run without their specify blocks, at zero delay.
+SIMULATION_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIMULATION_THREADS ?= 4
+
+# $(1) log, $(2) bench top, $(3) design and bench files, $(4) plusargs and further options
+define run_simulation
+poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -nospecify --threads $(SIMULATION_THREADS) --top $(2) \
+  $(SIMULATION_MODELS) $(3) $(4) > $(1) 2>&1
 endef
 
 # TOOL CHECK
