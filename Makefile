@@ -16,8 +16,10 @@ LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
   $(foreach macro,$(MACROS),$(call first_view,$(PLATFORM_DIR)/lef,$(SRAM_DIR)/lef,$(macro).lef))
 SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(MACROS),$(call first_view,$(SRAM_DIR)/lib,$(PLATFORM_DIR)/lib,$(macro)_slow_1p08V_125C.lib))
+FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(call first_view,$(SRAM_DIR)/lib,$(PLATFORM_DIR)/lib,$(macro)_fast_1p32V_m55C.lib))
 
-export DESIGN_TOP RTL_FILES MACROS THREADS FLOW_OUT FUNC_SDC PLATFORM_DIR LEF_FILES SLOW_LIB_FILES
+export DESIGN_TOP RTL_FILES MACROS THREADS FLOW_OUT FUNC_SDC PLATFORM_DIR LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES
 
 include tools/tools.mk
 export FLOW_HOOKS
@@ -25,7 +27,8 @@ export FLOW_HOOKS
 STAMP := scripts/stamp
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
-.PHONY: all synth floorplan power_grid scan place_global place place_detail check-floorplan \
+.PHONY: all synth floorplan power_grid scan place_global place place_detail cts global_route detail_route final gds \
+        check-floorplan check-clock check-layout signoff views \
         equivalence early bench test images clean FORCE
 
 all: place
@@ -57,12 +60,32 @@ $(eval $(call layout_stage,2_2_power_grid,$(FLOW_OUT)/2_1_floorplan.odb,power_gr
 $(eval $(call layout_stage,2_3_scan_swap,$(FLOW_OUT)/2_2_power_grid.odb,scan_swap))
 $(eval $(call layout_stage,3_1_global_place,$(FLOW_OUT)/2_3_scan_swap.odb,global_place,flow/scan_stitch.tcl))
 $(eval $(call layout_stage,3_2_detail_place,$(FLOW_OUT)/3_1_global_place.odb,detail_place))
+$(eval $(call layout_stage,4_1_cts,$(FLOW_OUT)/3_2_detail_place.odb,cts))
+$(eval $(call layout_stage,5_1_global_route,$(FLOW_OUT)/4_1_cts.odb,global_route))
+$(eval $(call layout_stage,5_2_detail_route,$(FLOW_OUT)/5_1_global_route.odb,detail_route))
+$(eval $(call layout_stage,6_1_final,$(FLOW_OUT)/5_2_detail_route.odb,final))
+
+# GDS
+# KLayout streams the final DEF and fills the standard cells and SRAMs from the kit's libraries.
+FINAL := $(FLOW_OUT)/6_1_final
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(call first_view,$(PLATFORM_DIR)/gds,$(SRAM_DIR)/gds,$(macro).gds))
+
+$(FINAL).gds: $(FINAL).odb scripts/gds_merge.py
+	@echo "gds: klayout, log in $(FLOW_OUT)/logs/gds.log"
+	@klayout -zz -r scripts/gds_merge.py -rd def_file=$(FINAL).def -rd out=$@ -rd top=$(DESIGN_TOP) \
+	  -rd "lefs=$(LEF_FILES)" -rd "gds=$(GDS_FILES)" -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+	  > $(FLOW_OUT)/logs/gds.log 2>&1; status=$$?; grep 'GDS MERGE' $(FLOW_OUT)/logs/gds.log; exit $$status
 
 floorplan: $(FLOW_OUT)/2_1_floorplan.odb
 power_grid: $(FLOW_OUT)/2_2_power_grid.odb
 scan: $(FLOW_OUT)/2_3_scan_swap.odb
 place_global: $(FLOW_OUT)/3_1_global_place.odb
 place_detail place: $(FLOW_OUT)/3_2_detail_place.odb
+cts: $(FLOW_OUT)/4_1_cts.odb
+global_route: $(FLOW_OUT)/5_1_global_route.odb
+detail_route: $(FLOW_OUT)/5_2_detail_route.odb
+final: $(FLOW_OUT)/6_1_final.odb
+gds: $(FINAL).gds
 
 clean:
 	rm -rf $(FLOW_OUT)
@@ -74,10 +97,12 @@ PLACED := $(FLOW_OUT)/3_2_detail_place
 equivalence: $(PLACED).odb
 	$(call run_equivalence,$(PLACED).v)
 
-# Holds the existing placed database to the floorplan settings; it rebuilds nothing.
+# Holds an existing database (the placed one unless CHECK_STAGE names another) to the floorplan settings; it
+# rebuilds nothing.
+CHECK_STAGE ?= $(PLACED)
 check-floorplan:
-	@test -f $(PLACED).odb || { echo "no placed database: run make place"; exit 1; }
-	$(call run_check,$(PLACED).odb)
+	@test -f $(CHECK_STAGE).odb || { echo "no database $(CHECK_STAGE).odb: run the flow first"; exit 1; }
+	$(call run_check,$(CHECK_STAGE).odb)
 
 early: $(PLACED).odb
 	signoff run signoff/sultana_mdu.toml --early $(PLACED).def
@@ -85,8 +110,76 @@ early: $(PLACED).odb
 bench:
 	signoff run signoff/sultana_mdu.toml --only lock,design,bench,mutants
 
-images: $(PLACED).odb
+# SIGN-OFF
+# Rebuilds what changed up to the GDS, runs the command on it, then the project's own checks. Further scripts (such
+# as a scan shift simulation or a four-state reset check) join by naming their make targets in SIGNOFF_SCRIPTS.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_SCRIPTS ?=
+OWN_CHECKS := check-clock check-layout $(SIGNOFF_SCRIPTS)
+
+signoff: $(FINAL).gds
+	@status=0; \
+	signoff run signoff/sultana_mdu.toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# Insertion delay, skew, the SRAMs' clocks against their read registers, and the spare clock leaf inputs.
+check-clock: $(FINAL).odb
+	$(call run_clock_check,$(FINAL).odb,$(FINAL).spef)
+
+check-layout: $(FINAL).odb
+	@$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=$(FINAL)
+
+# HAND-OFF VIEWS
+VIEWS_OUT := build/views
+
+views: $(FINAL).gds
+	@mkdir -p $(VIEWS_OUT)
+	@cp $(FINAL).gds $(VIEWS_OUT)/$(DESIGN_TOP).gds
+	@cp $(FINAL).spef $(VIEWS_OUT)/$(DESIGN_TOP).spef
+	$(call run_views,slow)
+	$(call run_views,fast)
+	@ls $(VIEWS_OUT)
+
+images: $(PLACED).odb $(FINAL).odb
 	$(call run_image,$(PLACED).def,$(FLOW_OUT)/placed.png)
+	$(call run_image,$(FINAL).def,$(FLOW_OUT)/routed.png)
 
 test:
 	bash scripts/test.sh
+
+# RESET AND SCAN SIMULATIONS
+# Both run in the simulator in four states and fail when their netlist, the simulator or a pass line is missing.
+# The reset check takes the RTL and the synthesized netlist, the scan check the placed netlist with its chains.
+.PHONY: reset-xcheck scan-sim
+SIMULATION_OUT := build/checks
+SYNTH_NETLIST := $(FLOW_OUT)/1_synth.v
+SCAN_NETLIST ?= $(PLACED).v
+FUNC_PERIOD_NS := 8.333
+SHIFT_PERIOD_NS := 33.333
+
+$(SIMULATION_OUT):
+	@mkdir -p $@
+
+define reset_xcheck
+@echo "reset-xcheck on the $(1), log in $(SIMULATION_OUT)/reset_xcheck_$(1).log"
+@$(call run_simulation,$(SIMULATION_OUT)/reset_xcheck_$(1).log,reset_xcheck_tb,$(2) tb/reset_xcheck_tb.sv,+period_ns=$(FUNC_PERIOD_NS)); \
+  status=$$?; grep -E '^(ERROR|INFO|RESET XCHECK)' $(SIMULATION_OUT)/reset_xcheck_$(1).log || tail -5 $(SIMULATION_OUT)/reset_xcheck_$(1).log; \
+  [ $$status -eq 0 ] && grep -q '^RESET XCHECK PASS' $(SIMULATION_OUT)/reset_xcheck_$(1).log \
+  || { echo "reset-xcheck: failed on the $(1)"; exit 1; }
+endef
+
+reset-xcheck: | $(SIMULATION_OUT)
+	@test -f $(SYNTH_NETLIST) || { echo "reset-xcheck: no synthesized netlist $(SYNTH_NETLIST), run make synth"; exit 1; }
+	$(call reset_xcheck,rtl,$(RTL_FILES))
+	$(call reset_xcheck,netlist,$(SYNTH_NETLIST))
+
+scan-sim: | $(SIMULATION_OUT)
+	@test -f $(SCAN_NETLIST) || { echo "scan-sim: no netlist $(SCAN_NETLIST), run make place"; exit 1; }
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SIMULATION_OUT)/scan_chains.args
+	@echo "scan-sim on $(SCAN_NETLIST), log in $(SIMULATION_OUT)/scan_sim.log"
+	@$(call run_simulation,$(SIMULATION_OUT)/scan_sim.log,scan_shift_tb,$(SCAN_NETLIST) tb/scan_shift_tb.sv,-f $(SIMULATION_OUT)/scan_chains.args +period_ns=$(SHIFT_PERIOD_NS)); \
+	  status=$$?; grep -E '^(ERROR|chain|SCAN SIM)' $(SIMULATION_OUT)/scan_sim.log || tail -5 $(SIMULATION_OUT)/scan_sim.log; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN SIM PASS' $(SIMULATION_OUT)/scan_sim.log || { echo "scan-sim: failed"; exit 1; }

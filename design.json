@@ -47,6 +47,7 @@
       "+test=bgi_ahead",
       "+test=bottom_row",
       "+test=reset",
+      "+test=clock_stop",
       "+test=dec_stalls +seed=3",
       "+test=registers +seed=4",
       "+test=scenes +seed=5"

@@ -14,7 +14,12 @@ if {![info exists ::flow_scan_enable_free]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views leave the clock port undriven, as its driver's delay would count into every arc.
+if {[info exists ::views_clock_undriven]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # MACRO PINS

@@ -27,6 +27,25 @@ proc open_stage {} {
   read_constraints
 }
 
+# From the clock tree on, setup and hold are repaired at the slow and the fast corner together.
+proc read_corners {} {
+  define_corners slow fast
+  foreach file $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $file
+  }
+  foreach file $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $file
+  }
+}
+
+proc open_corner_stage {} {
+  read_corners
+  read_db $::env(FLOW_IN)
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Banks by picture, pixel half and pair, as the netlist names them.
 proc find_banks {} {
   set banks {}
@@ -41,6 +60,25 @@ proc find_banks {} {
     error "expected 12 banks, found [dict size $banks]"
   }
   return $banks
+}
+
+# A channel's select register and the read register bits of its pixel half, found by the bank's instance path.
+proc channel_registers {bank half} {
+  regexp {^(.*)\.g_pair} [$bank getName] -> prefix
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string first $prefix.read_ $name] != 0 || ![[$inst getMaster] isSequential]} continue
+    if {[regexp {read_data\\?\[(\d+)\\?\]} $name -> bit] && $bit / 64 == $half} {
+      lappend registers $inst
+    } elseif {[regexp {read_pair_q\\?\[(\d+)\\?\]} $name -> select] && $select == $half} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] != 65} {
+    error "channel of [$bank getName]: found [llength $registers] select and read registers, not 65"
+  }
+  return $registers
 }
 
 proc run_hook {name} {

@@ -33,7 +33,7 @@ set clock_layers Metal2-Metal5
 set rail_width 0.44
 set metal5_strap_width 1.4                    ;# wider straps leave no room beside the rails' via stacks
 set metal5_strap_pitch 30.24                  ;# eight rows: each supply crosses every bank supply band
-set metal5_strap_offset 1.19                  ;# strap centred in a row, clear of the Metal1 rails
+set metal5_strap_offset 1.89                  ;# strap centred in a row, clear of the rails' via stacks
 set top_strap_width 2.2
 set top_strap_pitch 75.6
 
@@ -50,4 +50,26 @@ set synchronizer_pattern {u_reset_sync\.}      ;# stitched first stage to second
 
 # PLACEMENT
 set placement_density 0.60
+set channel_end_inset 80.0                    ;# select and read registers kept this far inside a channel's ends
+
+# CLOCK TREE
+set clock_root_cell sg13g2_buf_16
+set clock_leaf_sinks 8                        ;# the kit's fanout limit, clocks included
+set spare_leaf_sinks 6                        ;# two spare inputs a leaf for the functional changes
+set spare_leaf_pattern {^u_(quadtree|classifier|command)\.}
+set clock_max_skew 0.15
+set clock_skew_limit 0.30                     ;# registers' spread, for the clock check
+set macro_offset_limit 0.15                   ;# an SRAM's clock against its read registers
+
+# REPAIR
+set setup_margin 0.05
+set hold_margin 0.15                          ;# the banks' A_DIN and A_BM need about 1 ns of hold; sign-off's fast corner reads 0.05 ns less
+set limit_margin 15                           ;# percent; sign-off's slow corner takes its RC about 11% over the flow's
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_time_limit 3600                     ;# seconds; a route still open by then is judged from its markers
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set filler_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}   ;# no decap cells: they break M1.b
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1}

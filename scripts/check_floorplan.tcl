@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/common.tcl
 
 set faults {}
 proc fault {text} {
@@ -121,6 +122,32 @@ foreach inst $neighbor {
     fault "neighbor SRAM not in MX at the south of the centre"
   } else {
     pass "neighbor SRAM in MX at the south of the centre"
+  }
+}
+
+# CHANNEL REGISTERS
+# Each routing channel holds its own select register and the read register bits of its pixel half.
+dict for {key upper} $banks {
+  lassign [split $key ,] picture half pair
+  if {$pair} continue
+  set lower [dict get $banks $picture,$half,1]
+  set x0 [[$upper getBBox] xMin]
+  set x1 [[$upper getBBox] xMax]
+  set y0 [[$lower getBBox] yMax]
+  set y1 [[$upper getBBox] yMin]
+  set outside 0
+  set registers [channel_registers $upper $half]
+  foreach inst $registers {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+      incr outside
+    }
+  }
+  set label "channel $picture pixels [expr {$half ? {8-15} : {0-7}}]"
+  if {$outside} {
+    fault "$label: $outside of [llength $registers] select and read registers outside it"
+  } else {
+    pass "$label: [llength $registers] select and read registers inside it"
   }
 }
 
@@ -368,6 +395,38 @@ if {[llength $off_enable]} {
   fault "[llength $off_enable] scan flops or clock gates without scan_en, such as [lrange $off_enable 0 2]"
 } else {
   pass "every scan flop and clock gate is enabled by scan_en"
+}
+
+# SPARE CLOCK LEAVES
+# Once the tree is built, every leaf that clocks the units that the functional changes touch keeps spare inputs.
+set leaves 0
+set spare_inputs 0
+set crowded 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} continue
+  set loads 0
+  set spare_sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[$iterm isClocked] && [regexp $spare_leaf_pattern [[$iterm getInst] getName]]} {
+      incr spare_sinks
+    }
+  }
+  if {$spare_sinks == 0} continue
+  incr leaves
+  incr spare_inputs [expr {$clock_leaf_sinks - $loads}]
+  if {$loads > $spare_leaf_sinks} {
+    incr crowded
+  }
+}
+if {$leaves == 0} {
+  puts "NOTE no clock tree yet: spare leaf inputs not counted"
+} elseif {$crowded} {
+  fault "$crowded clock leaves of the changed units drive more than $spare_leaf_sinks pins"
+} else {
+  pass "$leaves clock leaves of the changed units, $spare_inputs spare inputs"
 }
 
 if {[llength $faults]} {

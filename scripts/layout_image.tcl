@@ -13,4 +13,4 @@ foreach net [$block getNets] {
   }
 }
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 1200.0}] $::env(IMAGE_PNG)
+save_image -resolution [expr {$width / 800.0}] $::env(IMAGE_PNG)

@@ -1,10 +1,14 @@
 include = "signoff/sultana_mdu.limits.toml"
 design = "design.json"
+patience = 3
+
+[decks]
+extra_rules = false
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/6_1_final.def"
+gds = "build/flow/6_1_final.gds"
 
 # MODES
 [[mode]]
@@ -52,14 +56,21 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "set by the tester before a test and held through it; both are low in functional use"
 
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["dec_data[39]"]
-reason = "the spare record bit is zero in the base revision"
-
 # FAULTS
 [[fault]]
 patch = "tests/faults/east_channel_order.patch"
 command = "make check-floorplan"
 says = "FLOORPLAN CHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/ready_not_reset.patch"
+command = "make reset-xcheck"
+says = "RESET XCHECK FAIL"
+needs = ["build/flow/1_synth.v"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/flow/3_2_detail_place.v"
+command = "make scan-sim"
+says = "SCAN SIM FAIL"
+needs = ["build/flow/3_2_detail_place.v"]

@@ -1,0 +1,81 @@
+source flow/common.tcl
+source flow/settings.tcl
+
+read_corners
+read_db $::env(FLOW_IN)
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# SPARE LEAVES
+# The registers of the units that the functional changes touch get a subtree of their own, built first with leaves of
+# at most six sinks, so that each leaf keeps two inputs free under the fanout limit of 8. Its cells are then held,
+# and the main tree treats the subtree as one branch and balances it with the rest.
+set clock_net [[$block findBTerm clk] getNet]
+set spare_pins {}
+foreach inst [$block getInsts] {
+  if {![regexp $spare_leaf_pattern [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend spare_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+set spare_root [insert_buffer -buffer_cell $clock_root_cell -load_pins [get_pins $spare_pins] \
+  -buffer_name spare_clock_root -net_name spare_clock]
+set spare_root [$block findInst [get_full_name $spare_root]]
+set spare_net [[$spare_root findITerm X] getNet]
+puts "CTS [llength $spare_pins] sinks on the subtree with spare leaf inputs"
+clock_tree_synthesis -clk_nets [$spare_net getName] -sink_clustering_size $spare_leaf_sinks -max_skew $clock_max_skew
+
+set held [list $spare_root]
+set nets [list $spare_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    lappend held $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+set_dont_touch [get_cells [lmap inst $held { $inst getName }]]
+
+# CLOCK TREE
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew
+unset_dont_touch [get_cells [lmap inst $held { $inst getName }]]
+
+# PORT BUDGETS
+# The port delays count from the mean clock arrival at the registers, which the tree has just set.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $out/$stage.setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $out/$stage.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/$stage.limits.rpt
+report_design_area
+
+run_hook cts
+save_stage

@@ -1,0 +1,11 @@
+run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC markers,cell area um2,utilization %,note
+1,,3_2_detail_place,0.88,0,,,,,49.1,"30512 cells (567123 um2 synthesized); one select register per picture"
+2,channel_registers.rst,3_2_detail_place,1.00,0,,,,728877,49.4,"29987 cells; one select register per bank half; 303 of 390 select and read registers in their channels"
+3,channel_registers.rst,3_2_detail_place,-5.08,-81.49,,,,730406,49.5,"channel regions kept through legalization: cells pushed up to 492 um"
+4,channel_registers.rst,3_2_detail_place,0.55,0,,,,730406,49.5,"regions removed after global placement: 365 of 390 in their channels"
+5,channel_registers.rst,3_2_detail_place,0.45,0,,,,727777,49.4,"regions 40 um short of the channel ends: 390 of 390"
+6,metal5_straps.rst,5_2_detail_route,1.09,0,0.10,0,2201,754384,50.1,"clock tree, global and detailed route; Metal5 straps 0.18 um from the rails' via stacks"
+7,metal5_straps.rst,6_1_final,1.04,0,0.00,0,0,762095,50.3,"straps centred in their rows; 2 channel registers pushed to a channel mouth; the whole sign-off run read this layout"
+8,routed.rst,6_1_final,1.10,0,0.04,0,0,759894,50.2,"regions 80 um short of the channel ends; every check of the flow passes"
+9,routed.rst,6_1_final,1.16,0,0.05,0,0,759896,50.2,"slew and capacitance repaired with a 15% margin after sign-off read 303 fF on a 300 fF pin in run 7"
+10,routed.rst,6_1_final,1.17,0,0.07,0,0,,50.2,"hold margin 0.15 ns after sign-off read -0.042 ns at the fast corner on a bank's A_DIN (run 7); now in build/flow"
