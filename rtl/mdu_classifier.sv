@@ -30,8 +30,8 @@ module mdu_classifier import mdu_pkg::*; (
     magnitude = block.offset[14] ? 14'(-block.offset) : block.offset[13:0];
     difference = block.sad_bg - magnitude;
     foreground = difference > t_fg || (block.count > t_count && magnitude > {t_light, 6'd0});
-    // Incoming classes 1 and 3 both count as foreground, and both have bit 0 set.
-    uncovered = incoming.class_code[0] || block.sad_prev > t_prev;
+    uncovered = incoming.class_code == CLASS_FOREGROUND || incoming.class_code == CLASS_RESERVED
+                || block.sad_prev > t_prev;
     advance = foreground ? block.sad_prev <= t_prev : !uncovered;
     if (foreground) begin
       classify.class_code = CLASS_FOREGROUND;
@@ -273,6 +273,8 @@ module mdu_classifier import mdu_pkg::*; (
   logic above_right;
   logic [7:0] left;
 
+  // The store reads this CTU's context until its last write, two edges after the earliest nodes_load. The
+  // slot can't be retired and refilled sooner than four edges after nodes_load, when its first record has left.
   mdu_neighbor_store neighbor_store (
     .clk(clk),
     .rst_n(rst_n),

@@ -18,32 +18,28 @@ module mdu_quadtree import mdu_pkg::*; (
   function automatic logic [8:0] next_after_subtree(input logic [1:0] depth, input logic [5:0] position,
                                                      input logic [2:0] last_row);
     logic [5:0] candidate;
-    logic [1:0] level;
+    logic [1:0] next_depth;
     logic found;
-    logic [2:0] top_row;
+    logic [1:0] digit;
+    logic [2:0] lower_row;                    // top row of the bottom-left sibling
     candidate = position;
-    level = 2'd0;
+    next_depth = 2'd0;
     found = 1'b0;
-    for (int step = 3; step >= 1; step--) begin
-      if (!found && depth >= 2'(step)) begin
-        top_row = {candidate[5], candidate[3], candidate[1]};
-        if (step == 1) begin
-          top_row[2] = 1'b1;
-        end else if (step == 2) begin
-          top_row[1] = 1'b1;
+    for (int level = 3; level >= 1; level--) begin
+      if (!found && depth >= 2'(level)) begin
+        digit = candidate[2*(3-level) +: 2];
+        lower_row = {candidate[5], candidate[3], candidate[1]};
+        lower_row[3-level] = 1'b1;
+        if (digit == 2'd3 || (digit == 2'd1 && lower_row > last_row)) begin
+          candidate[2*(3-level) +: 2] = 2'd0;
         end else begin
-          top_row[0] = 1'b1;
-        end
-        if (candidate[2*(3-step) +: 2] == 2'd3 || (candidate[2*(3-step) +: 2] == 2'd1 && top_row > last_row)) begin
-          candidate[2*(3-step) +: 2] = 2'd0;
-        end else begin
-          candidate[2*(3-step) +: 2] = candidate[2*(3-step) +: 2] + 2'd1;
-          level = 2'(step);
+          candidate[2*(3-level) +: 2] = digit + 2'd1;
+          next_depth = 2'(level);
           found = 1'b1;
         end
       end
     end
-    next_after_subtree = {!found, level, candidate};
+    next_after_subtree = {!found, next_depth, candidate};
   endfunction
 
   // NODE COPY
@@ -187,7 +183,8 @@ module mdu_quadtree import mdu_pkg::*; (
   end
 
   assign crosses_bottom = bottom_row > walk_rows_minus1;
-  assign stop = depth == 2'd3 || (!crosses_bottom && (upper_node.all_background || upper_node.no_foreground || upper_static));
+  assign stop = depth == 2'd3
+                || (!crosses_bottom && (upper_node.all_background || upper_node.no_foreground || upper_static));
   assign intra_allowed = current_node.count > walk_t_intra;
   assign after_subtree = next_after_subtree(depth, position, walk_rows_minus1);
   assign last_visit = stop && after_subtree[8];
