@@ -387,7 +387,7 @@ Where requests meet
    * - the two class state registers
      - a CTU's state beats wait until a register is free; a register is freed once its CTU has been classified
    * - the array and the quadtree engine
-     - a CTU's first classes wait until the previous CTU's classes are in the quadtree engine, which takes them only when idle; a slow ``dec`` stream therefore holds the array and the input streams
+     - a CTU's first classes wait until the previous CTU's classes are in the quadtree engine, which takes them only when idle, and until the previous CTU's new state has gone to the ``bgo`` FIFO and its neighbor words are written; a slow ``dec`` stream therefore holds the array and the input streams
    * - the ``bgo`` FIFO (8 beats)
      - only a full FIFO holds the array; the state beats wait behind the CTU's pixel beats
    * - neighbor store reads and writes of consecutive CTUs
