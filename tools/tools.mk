@@ -105,7 +105,7 @@ endef
 # These come with the machine, not from a package registry, so a missing one stops the run with its name.
 .PHONY: tools
 tools:
-	@for tool in gatesyn laypnr eqcheck; do \
+	@for tool in gatesyn laypnr eqcheck poppy; do \
 	  command -v $$tool > /dev/null || { echo "$$tool is not installed on this machine; the flow needs it"; exit 1; }; \
 	done
-	@echo "$(SYNTHESIS_VERSION)"; echo "$(LAYOUT_VERSION)"; eqcheck --version | head -1
+	@echo "$(SYNTHESIS_VERSION)"; echo "$(LAYOUT_VERSION)"; eqcheck --version | head -1; poppy --version | head -1
