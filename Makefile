@@ -105,23 +105,22 @@ check-floorplan:
 	$(call run_check,$(CHECK_STAGE).odb)
 
 early: $(PLACED).odb
-	signoff run signoff/sultana_mdu.toml --early $(PLACED).def
+	signoff run signoff/sultana_mdu.toml -j $(THREADS) --early $(PLACED).def
 
 bench:
-	signoff run signoff/sultana_mdu.toml --only lock,design,bench,mutants
+	signoff run signoff/sultana_mdu.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # SIGN-OFF
-# Rebuilds what changed up to the GDS, runs the command on it, then the project's own checks. Further scripts (such
-# as a scan shift simulation or a four-state reset check) join by naming their make targets in SIGNOFF_SCRIPTS.
+# Rebuilds what changed up to the GDS, runs the command on it, then the project's own checks, the scan shift on the
+# final netlist. Every check runs, and the target fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_SCRIPTS ?=
-OWN_CHECKS := check-clock check-layout $(SIGNOFF_SCRIPTS)
+OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim
 
 signoff: $(FINAL).gds
 	@status=0; \
-	signoff run signoff/sultana_mdu.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status
 

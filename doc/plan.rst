@@ -244,6 +244,15 @@ The sinks of the quadtree engine, the classifier and the command decoder (3,779 
 hang on a subtree of their own with leaves of six, built first and then held while the whole tree is built around
 it with leaves of up to eight and a skew bound of 150 ps. The subtree is balanced with the rest like any branch.
 After the tree the constraints are read again, so that the port budgets count from the mean clock arrival, and
-setup and hold are repaired at the slow and fast corners together, with a hold margin of 0.10 ns for the banks'
+setup and hold are repaired at the slow and fast corners together, with a hold margin of 0.15 ns for the banks'
 ``A_DIN`` and ``A_BM``. The clock check measures latency, skew, each SRAM's clock against its read registers and the
 spare leaf inputs on the routed layout (see the run records).
+
+Routing
+~~~~~~~
+
+The repairs before routing keep 15% of each slew and capacitance limit in hand, since sign-off's slow corner reads
+about 12% more capacitance than the flow's extraction. That is not enough for a net whose ends stand on both sides of a
+bank: it must run round the end of the macro field, and the estimates before routing read it more than a quarter
+short. After detailed routing the block is therefore extracted, the limits are repaired again with the same margin,
+and the changed nets are routed again.

@@ -9,3 +9,6 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 8,routed.rst,6_1_final,1.10,0,0.04,0,0,759894,50.2,"regions 80 um short of the channel ends; every check of the flow passes"
 9,routed.rst,6_1_final,1.16,0,0.05,0,0,759896,50.2,"slew and capacitance repaired with a 15% margin after sign-off read 303 fF on a 300 fF pin in run 7"
 10,routed.rst,6_1_final,1.17,0,0.07,0,0,,50.2,"hold margin 0.15 ns after sign-off read -0.042 ns at the fast corner on a bank's A_DIN (run 7); now in build/flow"
+11,signoff_closing.rst,6_1_final,1.00,0,0.06,0,0,,,"trial: estimates from the kit's extraction rules and a second limit repair at global route; rebuffer1158/X at 0.29 of 0.30 pF in the flow's own extraction; rejected"
+12,signoff_closing.rst,6_1_final,1.02,0,0.08,0,0,,,"trial: second limit repair at global route with the repair on extracted wires; the former cost 0.15 ns and touched no failing net; dropped"
+13,signoff_closing.rst,6_1_final,1.17,0,0.07,0,0,765626,50.4,"limits repaired on the extracted wires after detailed routing: rebuffer9869 to inv_2; electrical passes; the whole recorded sign-off run read this layout"

@@ -24,6 +24,8 @@ step() {
 step tools make tools
 step bench make bench
 step flow make place
+step reset-xcheck make reset-xcheck
+step scan-sim make scan-sim
 step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan

@@ -61,6 +61,7 @@ reason = "set by the tester before a test and held through it; both are low in f
 patch = "tests/faults/east_channel_order.patch"
 command = "make check-floorplan"
 says = "FLOORPLAN CHECK FAIL"
+needs = ["build/flow/3_2_detail_place.odb"]
 
 [[fault]]
 patch = "tests/faults/ready_not_reset.patch"

@@ -1,0 +1,17 @@
+name,figure,value
+sultana_mdu,bench_ctu_cycles,258
+sultana_mdu,bench_lanes,16
+sultana_mdu,bench_latency_cycles,95
+sultana_mdu,cell_area_um2,765626
+sultana_mdu,core_area_um2,3.82837e+06
+sultana_mdu,ctu_cycles_over_plan,2
+sultana_mdu,die_area_um2,3.91947e+06
+sultana_mdu,excepted_endpoints,0
+sultana_mdu,exceptions,4
+sultana_mdu,hold_slack_ns,0.032094
+sultana_mdu,period_ns,8.333
+sultana_mdu,power_mw,131.031
+sultana_mdu,setup_slack_ns,1.15277
+sultana_mdu,synth_cells,29974
+sultana_mdu,timed_endpoints,45942
+sultana_mdu,wire_length_um,3.15569e+06
