@@ -256,3 +256,11 @@ about 12% more capacitance than the flow's extraction. That is not enough for a 
 bank: it must run round the end of the macro field, and the estimates before routing read it more than a quarter
 short. After detailed routing the block is therefore extracted, the limits are repaired again with the same margin,
 and the changed nets are routed again.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6e6705f, with ``LANES`` at 16 and 29,974 synthesized cells. The outline derived above then
+gives a core of 2767.20 x 1383.48 um, 2:1, in a die of 2787.36 x 1406.16 um (3,919,474 um2), which the flow places from
+run 13 on. From here on an RTL change needs a reason from a report, a review or a failing test, and the outline is
+fixed.
