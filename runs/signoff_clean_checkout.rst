@@ -40,7 +40,7 @@ the same as that of run 13, and the command read the same figures as the recorde
 
 Two mutants survive. The bank clock inverted at its ``A_CLK`` pin shows only with delays. The neighbor store's
 above-left flag inverted when the left word returns is overwritten by the above-left word in the next cycle, before
-dilation reads it. Neither can be caught by a test at zero delay, and the command's proof ran out of time on both.
+dilation reads it. No test at zero delay can catch either, and the command counts both as survivors.
 
 Not run: the kit's extra DRC rules and density rules (``extra_rules = false``). DRC and LVS take the SRAMs as black
 boxes.
