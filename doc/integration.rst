@@ -19,13 +19,13 @@ Views
    * - abstract
      - ``sultana_mdu.lef``
    * - timing, one file per corner
-     - ``sultana_mdu_slow.lib``, ``sultana_mdu_typ.lib``, ``sultana_mdu_fast.lib``
+     - ``sultana_mdu_slow.lib``, ``sultana_mdu_fast.lib``
    * - netlist
      - ``sultana_mdu.v``
    * - parasitics
-     - ``sultana_mdu_slow.spef``, ``sultana_mdu_fast.spef``
+     - ``sultana_mdu.spef``, from the flow's extraction at nominal RC
    * - constraints
-     - ``sultana_mdu_func.sdc``, ``sultana_mdu_shift.sdc``
+     - ``sultana_mdu.sdc``, the functional mode as applied to the routed block; scan shift is in ``constraints/shift.sdc``
 
 Each timing view is written in a session with only its own corner loaded, from constraints without a driving cell on the
 clock port, so the fast view carries the fast clock-to-output.
