@@ -182,3 +182,5 @@ scan-sim: | $(SIMULATION_OUT)
 	@$(call run_simulation,$(SIMULATION_OUT)/scan_sim.log,scan_shift_tb,$(SCAN_NETLIST) tb/scan_shift_tb.sv,-f $(SIMULATION_OUT)/scan_chains.args +period_ns=$(SHIFT_PERIOD_NS)); \
 	  status=$$?; grep -E '^(ERROR|chain|SCAN SIM)' $(SIMULATION_OUT)/scan_sim.log || tail -5 $(SIMULATION_OUT)/scan_sim.log; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN SIM PASS' $(SIMULATION_OUT)/scan_sim.log || { echo "scan-sim: failed"; exit 1; }
+
+include eco/eco.mk

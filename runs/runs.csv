@@ -14,3 +14,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 13,signoff_closing.rst,6_1_final,1.17,0,0.07,0,0,765626,50.4,"limits repaired on the extracted wires after detailed routing: rebuffer9869 to inv_2; electrical passes; the whole recorded sign-off run read this layout"
 14,signoff_clean_checkout.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make signoff from a clean clone of main at 623af0c: SIGNOFF PASS, 31 checks, and every own check passes"
 15,drc_extra_rules.rst,6_1_final,,,,,0,765626,50.4,"DRC with the kit's extra rules on the layout of run 13: no marker, 28 minutes"
+16,eco.rst,6_1_final,-0.22,-0.61,0.07,0,0,768770,50.6,"ECO on the routed base: 189 cells added (22 registers), 44 removed, 56 moved; sign-off setup -0.726 ns at the slow corner, hold +0.032 ns; frozen placement 100 changes; equivalence, DRC, LVS, IR pass"

@@ -1,0 +1,187 @@
+Sultana-MDU functional ECOs
+===========================
+
+The ECO revision of Sultana-MDU carries two functional changes on top of the frozen base. ECO A lets a new global
+threshold split 32x32 and 16x16 CUs of background blocks that have many pixels past ``T_PIX``. ECO B flags every
+record of a CTU that is mostly foreground, so that rate control can see lighting changes and tampering. Everything
+else that the interface note specifies holds unchanged. The base RTL, testbench and scripts stay as they are, and the
+ECO's RTL and test changes are the patches ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-src`` applies
+to a copy of the sources in ``build/eco/src/``.
+
+ECO A: early-termination threshold
+----------------------------------
+
+Register address 10, which the base keeps reserved, becomes ``T_ECO``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Width
+     - Reset value
+     - Use
+   * - 10
+     - ``T_ECO``
+     - 7
+     - 127
+     - ``count`` at or above which a 32x32 or 16x16 CU of background blocks is split
+
+``T_ECO`` is one global register and not part of the CTU context, so a header does not copy it. The quadtree engine
+takes its value when it starts the tree walk of a CTU, and the whole walk uses that value. A write accepted after the
+first record of CTU ``n-1`` has moved on ``dec``, and no later than the edge that accepts the last data beat of CTU
+``n``, reaches CTU ``n`` and every later CTU, and not CTU ``n-1``. In any other window the CTU that a write first reaches depends on the timing of
+the streams, and the order is free. Note that a write following the header of CTU ``n`` on the command stream can
+still reach CTU ``n``, because its walk starts long after its header.
+
+The quadtree table gains one row, evaluated right after "crosses the bottom of the picture":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Action
+     - Mode mask
+     - Reference mask
+   * - crosses the bottom of the picture
+     - split
+     - none
+     - none
+   * - ``d`` is 1 or 2, all background, and ``count >= T_ECO``
+     - split
+     - none
+     - none
+   * - all background
+     - stop
+     - skip, merge
+     - long-term background
+
+The base rows follow in their order. All background refers to the effective classes after dilation, and ``count`` is
+the CU's saturated count, as in the base. A CU of depth 0 or 3 and a CU with uncovered blocks are never split by this
+row. At the reset value of 127 the row splits only a CU whose count has saturated at 127.
+
+ECO B: mostly foreground CTUs
+-----------------------------
+
+Record bit 39, spare in the base, becomes the mostly foreground flag. It is set on every record of a CTU in which 56
+or more blocks are foreground by rule 2, before dilation. Only blocks in the picture are counted, whatever the
+incoming state of the blocks below it, and uncovered blocks do not count. The count starts again with each CTU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39
+     - mostly foreground: 56 or more foreground blocks before dilation
+
+The base revision accepts a write to address 10 and ignores it, and its bit 39 is always zero.
+
+Implementation
+--------------
+
+The compare with ``T_ECO`` sits on the quadtree recurrence and reads the count multiplexer that the base already
+has for the record, so it adds one 7-bit compare and a few gates to the stop decision. At depths 1 and 2 that count
+equals the per-depth one. Its 8x8 select then lies ahead of the stop decision, which the recurrence's slack of more
+than 2 ns in the base layout absorbs, and the ECO copies about 80 cells fewer than with a second multiplexer. The classifier counts the foreground
+blocks two at a time as it classifies them, and hands the flag to the quadtree engine with the node array.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Register
+     - Bits
+     - Job
+   * - ``mdu_command``
+     - ``t_eco``
+     - 7
+     - the global register
+   * - ``mdu_quadtree``
+     - ``walk_t_eco``
+     - 7
+     - the value taken at the start of a tree walk
+   * - ``mdu_classifier``
+     - ``foreground_count``
+     - 7
+     - foreground blocks of the CTU being classified
+   * - ``mdu_quadtree``
+     - ``walk_mostly_foreground``
+     - 1
+     - the flag of the CTU in the tree walk
+
+ECO A needs 14 flops against the estimate of 7, because the written value and the value of the running walk must
+both be held to take effect at the next walk start. ECO B needs 8, as estimated.
+
+Verification
+------------
+
+The reference model and the case generator carry both changes. A new scene, ``eco``, is run with random gaps on every
+stream. Its CTUs are quiet pictures built block by block, with raised pixels for the counts and small textured
+objects for the foreground, and the static row is kept from stopping by ``T_STATIC`` of 0. It holds:
+
+- 32x32 CUs with counts of 99, 100 and 101 at ``T_ECO`` of 100, and 16x16 CUs with 39, 40 and 41 at 40;
+- a saturated CU split at the reset value, and one with a count of 110 that is not;
+- a CU without foreground but with uncovered blocks and a count above ``T_ECO``, which stops;
+- ``T_ECO`` of 0, where a quiet CTU still stops at 64x64 and a CTU with one object gives all 85 records;
+- CTUs with 55, 56 and 64 foreground blocks, 55 of them dilating to the whole CTU, two CTUs of 30 one after the
+  other, 50 foreground with 14 uncovered, and bottom-row CTUs with 55 and 56 foreground blocks in the picture above
+  a padding row whose incoming state is foreground.
+
+Each ``T_ECO`` write follows the header of the CTU that it must first reach. The testbench holds it until the first
+record of the CTU before has moved, and holds the CTU's data until the CTUs before it have finished, so the write lands
+in the previous CTU's walk and reaches the next walk exactly. The register scene no longer writes address 10, and the
+other scenes are the base scenes with the records that the model now gives. The sign-off configuration for this
+revision is ``signoff/sultana_mdu_eco.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - testbench, 11 runs (10 base runs on the ECO's case files and ``eco``)
+     - pass, 258 cycles per CTU, latency 95 cycles, under 20 s together
+   * - coverage
+     - 100% of lines and branches
+   * - mutants, default draw
+     - 29 of 30 caught over all modules, 20 of 20 in control logic
+   * - mutants, draws 2 and 3
+     - pass; the three mutants drawn in the ECO logic were all caught by ``eco``
+   * - gate-level simulation of the ECO's synthesized netlist
+     - all 11 runs pass from three random starts and from all ones
+
+We also ran ``eco`` on four altered copies of the patched RTL: the compare reading ``T_ECO`` in place of the walk's
+copy, the foreground count not restarted with each CTU, blocks below the picture counted, and ``>`` in place of
+``>=``. Each run failed.
+
+The surviving mutant of the default draw inverts the clock of one picture buffer bank, as in the base. These runs
+cover the function and the synthesized netlist only. The routed netlist, equivalence, layout and frozen checks belong
+to the ECO's whole sign-off run.
+
+Base testbench on the ECO RTL
+-----------------------------
+
+We ran the base testbench and its case files unchanged against the patched RTL, with ``T_ECO`` at its reset value.
+Seven of its ten runs fail, all on bit 39 alone. We compared the base's expected records with those that the ECO
+model gives for the same scenes. No other field differs, so ECO A at 127 splits no CU of the base scenes, and the
+register scene's write of 85 to address 10 reaches no CU of background blocks with that count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Scene
+     - Outcome
+   * - ``workload``, ``late_headers``, ``bgo_stalls``, ``bgi_ahead``, ``dec_stalls``
+     - traffic
+     - fail: 4 foliage CTUs with 56 or more foreground blocks (2 of them bottom-row CTUs with 56), 324 of 676
+       records with bit 39 set
+   * - ``bottom_row``
+     - bottom
+     - fail: 6 foliage CTUs (2 of them bottom-row CTUs with 56), 494 of 668 records
+   * - ``scenes``
+     - scenes
+     - fail: the 3 CTUs with malformed headers and the 2 of the covered lens, 425 of 827 records
+   * - ``registers``, ``reset``, ``clock_stop``
+     - registers, reset, restart
+     - pass: no CTU reaches 56 foreground blocks
