@@ -264,3 +264,7 @@ The RTL is frozen at commit 6e6705f, with ``LANES`` at 16 and 29,974 synthesized
 gives a core of 2767.20 x 1383.48 um, 2:1, in a die of 2787.36 x 1406.16 um (3,919,474 um2), which the flow places from
 run 13 on. From here on an RTL change needs a reason from a report, a review or a failing test, and the outline is
 fixed.
+
+The sign-off size check holds the design to a planned size of 64,000 cells. That is twice the estimate of about
+32,000 cells, because the synthesis settings alone (mapping script, buffering, register policy) can move the count
+of one RTL by up to half. The design's 29,974 synthesized cells lie within the estimate itself.

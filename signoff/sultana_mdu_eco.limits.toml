@@ -83,3 +83,9 @@ max = 16.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 100.0
+
+# Outline at RTL freeze: 2:1 core from 45% starting utilization, die 2787.36 x 1406.16 um
+[[goal]]
+figure = "die_area_um2"
+min = 3900000.0
+max = 3920000.0
