@@ -30,8 +30,9 @@ Register address 10, which the base keeps reserved, becomes ``T_ECO``.
 ``T_ECO`` is one global register and not part of the CTU context, so a header does not copy it. The quadtree engine
 takes its value when it starts the tree walk of a CTU, and the whole walk uses that value. A write accepted after the
 first record of CTU ``n-1`` has moved on ``dec``, and no later than the edge that accepts the last data beat of CTU
-``n``, reaches CTU ``n`` and every later CTU, and not CTU ``n-1``. In any other window the CTU that a write first reaches depends on the timing of
-the streams, and the order is free. Note that a write following the header of CTU ``n`` on the command stream can
+``n``, reaches CTU ``n`` and every later CTU, and not CTU ``n-1``. For the first CTU after a reset, a write accepted no later than the edge that accepts its last data beat reaches
+it. In any other window the CTU that a write first reaches depends on the timing of the streams, and the order is
+free. Note that a write following the header of CTU ``n`` on the command stream can
 still reach CTU ``n``, because its walk starts long after its header.
 
 The quadtree table gains one row, evaluated right after "crosses the bottom of the picture":
@@ -80,11 +81,20 @@ The base revision accepts a write to address 10 and ignores it, and its bit 39 i
 Implementation
 --------------
 
-The compare with ``T_ECO`` sits on the quadtree recurrence and reads the count multiplexer that the base already
-has for the record, so it adds one 7-bit compare and a few gates to the stop decision. At depths 1 and 2 that count
-equals the per-depth one. Its 8x8 select then lies ahead of the stop decision, which the recurrence's slack of more
-than 2 ns in the base layout absorbs, and the ECO copies about 80 cells fewer than with a second multiplexer. The classifier counts the foreground
-blocks two at a time as it classifies them, and hands the flag to the quadtree engine with the node array.
+The compare with ``T_ECO`` sits on the quadtree recurrence, ahead of the stop decision. It reads the count from the
+multiplexer of the depth 0 to 2 nodes, which the base keeps apart from the 8x8 select so that the stop decision never
+waits for the 64-way select. Two other forms were laid out first and rejected on their path reports:
+
+- The compare read the record's count select, which equals the upper node's at depths 1 and 2 and was already placed.
+  That put the 8x8 select and a 310 um wire ahead of the compare, and setup missed by 0.73 ns at the slow corner.
+- A flag for each 32x32 and 16x16 node was formed as the nodes load, as the base does for ``T_STATIC``, so that the
+  walk read one bit. The node counts reach the quadtree engine through the classifier's adder tree, so the 20
+  comparators lengthened the load path until it missed by 0.94 ns, and ECO A added 547 cells, over its limit.
+
+The classifier registers the two raw foreground bits of each pair of blocks with the pair's sums, and adds them to
+the count one cycle later. Counted straight from the classification, the adder missed setup by 0.31 ns at the slow
+corner. The last pair is counted in the same cycle in which the node array becomes ready, so the count is complete
+when the quadtree engine takes the flag with the nodes.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +112,10 @@ blocks two at a time as it classifies them, and hands the flag to the quadtree e
      - 7
      - the value taken at the start of a tree walk
    * - ``mdu_classifier``
+     - ``sum_foreground``
+     - 2
+     - raw foreground bits of the last pair of blocks
+   * - ``mdu_classifier``
      - ``foreground_count``
      - 7
      - foreground blocks of the CTU being classified
@@ -111,7 +125,8 @@ blocks two at a time as it classifies them, and hands the flag to the quadtree e
      - the flag of the CTU in the tree walk
 
 ECO A needs 14 flops against the estimate of 7, because the written value and the value of the running walk must
-both be held to take effect at the next walk start. ECO B needs 8, as estimated.
+both be held to take effect at the next walk start. ECO B needs 10 against the estimate of 8, for the registered
+pair bits.
 
 Verification
 ------------

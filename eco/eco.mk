@@ -1,9 +1,9 @@
 # ECO SOURCES
 # The ECO revision's sources are a copy of rtl/, tb/, model/ and tests/ with the patches of eco/ applied, and its case
 # files are written by the patched generator. The copy is rebuilt only when a source or a patch changes.
-ECO_OUT := build/eco
+ECO_OUT ?= build/eco
 ECO_SRC := $(ECO_OUT)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_PATCHES ?= eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_BASE_SOURCES := $(sort $(shell find rtl tb model tests -type f -not -path 'tests/cases/*' -not -name '*.pyc'))
 
 .PHONY: eco-src
@@ -27,8 +27,10 @@ eco-src: $(ECO_SRC)/ready
 # ECO FUNCTION CHECKS
 .PHONY: eco-bench
 
+ECO_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 eco-bench: $(ECO_SRC)/ready
-	signoff run signoff/sultana_mdu_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(ECO_OUT)/signoff_fn
+	signoff run signoff/sultana_mdu_eco.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out $(ECO_OUT)/signoff_fn
 
 # ECO SYNTHESIS
 # The patched RTL is synthesized with the base settings. Its netlist is the reference for the cones that the ECO
@@ -41,7 +43,7 @@ ECO_SYNTH := $(ECO_OUT)/synth.v
 ECO_FLOW_OUT := $(ECO_OUT)/flow
 ECO_FINAL := $(ECO_FLOW_OUT)/6_1_final
 
-.PHONY: eco-synth eco-layout eco-gds eco-equivalence
+.PHONY: eco-synth eco-layout eco-gds eco-image eco-equivalence
 
 $(ECO_OUT)/synth.stamp: $(ECO_SRC)/ready FORCE
 	@$(STAMP) $@ tools/synth.tcl $(ECO_RTL_FILES) $(FUNC_SDC) $(LEF_FILES) $(SLOW_LIB_FILES) "$(SYNTHESIS_VERSION)"
@@ -68,6 +70,11 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb scripts/gds_merge.py
 
 eco-gds: $(ECO_FINAL).gds
 
+# The picture keeps the macros and the cells that the ECO added, moved, resized or removed in place.
+eco-image: export IMAGE_CHANGES := $(ECO_FLOW_OUT)/eco_changes.tsv
+eco-image: $(ECO_FINAL).odb
+	$(call run_image,$(ECO_FINAL).def,$(ECO_FLOW_OUT)/changes.png)
+
 # ECO EQUIVALENCE
 # The base rule runs on the ECO's final netlist against the patched RTL, with the ECO synthesis's stages as hints.
 # The settings are private, so that the base stages that the final netlist depends on keep their own.
@@ -75,3 +82,6 @@ eco-equivalence: private FLOW_OUT := $(ECO_SYNTH_OUT)
 eco-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equivalence: $(ECO_FINAL).odb
 	$(call run_equivalence,$(ECO_FINAL).v)
+
+# ECO OWN CHECKS
+include eco/checks.mk

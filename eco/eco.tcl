@@ -10,6 +10,30 @@ set db [ord::get_db]
 set eco_out $::env(ECO_OUT)
 source $eco_out/netlist.tcl
 
+# PARASITICS
+# Sign-off reads the kit's extraction at maximum RC for the slow corner and at minimum RC for the fast one, which
+# scales every capacitance by 1.12 and 0.88. The repair and the report read the same, since the nominal extraction
+# put the slow corner's setup half a nanosecond too good on the ECO's long nets.
+set corner_capacitance {slow 1.12 fast 0.88}
+
+proc read_corner_parasitics {spef} {
+  foreach {corner scale} $::corner_capacitance {
+    set copy [file rootname $spef].$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy}]} {
+      error "$spef has no capacitance unit of 1 PF to scale for the $corner corner"
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
+# BASE STATE
+# Masters and places of the routed base, against which each change is counted and given to ECO A or ECO B.
+set base_cells {}
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -97,7 +121,7 @@ set new_flops {}
 set cell_index 0
 
 proc touch {net} {
-  dict set ::touched_nets $net 1
+  dict set ::touched_nets [$net getName] 1
 }
 
 # New nets take a prefix of their own: the patched netlist's net names can be those of base cells.
@@ -110,8 +134,20 @@ proc new_net {} {
 proc new_inst {master name} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   lappend ::added_cells $inst
+  dict set ::cell_eco $name $::current_eco
   return $inst
 }
+
+# ECO B changes the foreground count, the flag and record bit 39; every other changed endpoint belongs to ECO A.
+proc endpoint_eco {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {sum_foreground|foreground_count|mostly_foreground|_record\[39\]} $name]} {
+    return B
+  }
+  return A
+}
+set cell_eco {}
+set current_eco A
 
 proc connect {iterm net} {
   set old [$iterm getNet]
@@ -126,23 +162,28 @@ proc connect {iterm net} {
 
 # COPY OF A CONE
 # A net of the patched netlist becomes the base net of equal function, or an inverter on its complement, or else a
-# copy of its driver whose inputs are resolved in turn. Constant and random-looking all-zero or all-one nets are
-# always copied, because a rare condition can look constant on random patterns.
+# copy of its driver whose inputs are resolved in turn. A rare net is always copied, because two different rare
+# conditions can look alike on random patterns.
+set match_file [open $out/eco_matches.tsv w]
 proc resolve {net location} {
   if {[info exists ::resolved($net)]} {
     return $::resolved($net)
   }
   set signature $::new_signature($net)
   set complement [expr {~$signature & $::signature_mask}]
-  set plain [expr {$signature != 0 && $complement != 0}]
-  if {$plain && [dict exists $::base_nets $signature]} {
-    return [set ::resolved($net) [nearest_net [dict get $::base_nets $signature] $location]]
+  set plain [expr {![is_rare $signature]}]
+  set equals [expr {$plain && [dict exists $::base_nets $signature] ? [dict get $::base_nets $signature] : {}}]
+  if {[llength $equals]} {
+    set match [nearest_net $equals $location]
+    puts $::match_file "$net\t[$match getName]"
+    return [set ::resolved($net) $match]
   }
-  if {$plain && [dict exists $::base_nets $complement]} {
+  set complements [expr {$plain && [dict exists $::base_nets $complement] ? [dict get $::base_nets $complement] : {}}]
+  if {[llength $complements]} {
     set inverter [new_inst sg13g2_inv_1 eco_inv_[incr ::cell_index]]
     set output [new_net]
     [$inverter findITerm Y] connect $output
-    connect [$inverter findITerm A] [nearest_net [dict get $::base_nets $complement] $location]
+    connect [$inverter findITerm A] [nearest_net $complements $location]
     return [set ::resolved($net) $output]
   }
   if {![info exists ::new_driver($net)]} {
@@ -181,6 +222,7 @@ foreach {plain scan} $scan_flops {
 # from the base take the resolved net. The nets that they leave are swept afterwards.
 set left_nets {}
 set changed {}
+set endpoint_ecos {}
 foreach name [lsort [array names new_cell]] {
   lassign $new_cell($name) master pins
   set master [$db findMaster $master]
@@ -196,9 +238,11 @@ foreach name [lsort [array names new_cell]] {
     if {$pin in {CLK A_CLK B_CLK}} continue
     set iterm [$base findITerm $pin]
     if {$new_signature($net) == [net_signature [$iterm getNet]]} continue
+    set current_eco [endpoint_eco [$base getName]]
+    dict set endpoint_ecos [$base getName] $current_eco
     set old [connect $iterm [resolve $net [centre $base]]]
     if {$old ne "NULL"} {
-      lappend left_nets $old
+      lappend left_nets [list $old $current_eco]
     }
     lappend changed [$base getName]/$pin
   }
@@ -208,6 +252,8 @@ foreach port $eco_ports {
   if {$direction ne "OUTPUT" || [string match scan_out* $name]} continue
   set base [$block findBTerm $name]
   if {$new_signature($net) == [net_signature [$base getNet]]} continue
+  set current_eco [endpoint_eco $name]
+  dict set endpoint_ecos $name $current_eco
   set old [$base getNet]
   $base disconnect
   set box [$base getBBox]
@@ -215,7 +261,7 @@ foreach port $eco_ports {
   $base connect $target
   touch $old
   touch $target
-  lappend left_nets $old
+  lappend left_nets [list $old $current_eco]
   lappend changed $name
 }
 
@@ -225,6 +271,7 @@ foreach name [lsort [array names base_register]] {
   foreach cell $eco_cells {
     lassign $cell cell_name master pins
     if {[register_name $cell_name] ne $name} continue
+    set current_eco [endpoint_eco $cell_name]
     foreach {pin net} $pins {
       if {$pin in {Q Q_N}} {
         resolve $net {}
@@ -232,6 +279,7 @@ foreach name [lsort [array names base_register]] {
     }
   }
 }
+close $match_file
 puts "ECO changed endpoints: [llength $changed]"
 foreach endpoint $changed {
   puts "ECO   $endpoint"
@@ -265,12 +313,14 @@ proc sweep {net} {
   foreach inst $diodes {
     if {[lsearch -exact $::added_cells $inst] >= 0} {
       set ::added_cells [lsearch -all -inline -not -exact $::added_cells $inst]
+      dict unset ::cell_eco [$inst getName]
     } else {
       incr ::removed_cells
+      dict set ::cell_eco [$inst getName] $::current_eco
     }
     odb::dbInst_destroy $inst
   }
-  dict unset ::touched_nets $net
+  dict unset ::touched_nets [$net getName]
   set ::destroyed($net) 1
   odb::dbNet_destroy $net
   foreach input $inputs {
@@ -278,8 +328,12 @@ proc sweep {net} {
     sweep $input
   }
 }
-foreach net [lsort -unique $left_nets] {
+foreach left [lsort -unique $left_nets] {
+  lassign $left net current_eco
   sweep $net
+}
+foreach flop $new_flops {
+  dict set endpoint_ecos [$flop getName] [dict get $cell_eco [$flop getName]]
 }
 puts "ECO cells: [llength $added_cells] added ([llength $new_flops] registers), $removed_cells removed"
 
@@ -456,13 +510,18 @@ foreach inst $added_cells {
 puts "ECO legalization moved a new cell at most [expr {$moved / 1000.0}] um"
 
 # ROUTING
-foreach net [dict keys $touched_nets] {
+# A touched net that the sweep removed is gone by name.
+set rerouted 0
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr rerouted
 }
-puts "ECO nets rerouted: [dict size $touched_nets]"
+puts "ECO nets rerouted: $rerouted"
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
@@ -479,9 +538,7 @@ detailed_route -output_drc $out/$stage.drc.rpt {*}$route_options
 set eco_hold_margin 0.05
 
 # The repair moves no base cell, rebuilds no logic, copies no register and leaves the clock tree alone.
-# Cell area counts for little here, so the repair may size up further than its default trade of area for period.
 set repair_options {-skip_cell_moves -skip_remap -skip_last_gasp -copy_registers off}
-set_opt_config -area_per_period 20
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -490,18 +547,18 @@ foreach round {1 2 3} {
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
   write_spef $out/$stage.routed.spef
   estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/$stage.routed.spef
-  }
+  read_corner_parasitics $out/$stage.routed.spef
   report_worst_slack -max
   report_worst_slack -min
+  report_checks -corner slow -path_delay max -group_path_count 3 -fields {cap fanout} -digits 3 \
+    > $out/$stage.round$round.setup.rpt
   set round_masters {}
   foreach inst [$block getInsts] {
     dict set round_masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
   repair_design -cap_margin $limit_margin -slew_margin $limit_margin
-  repair_timing -setup -setup_margin $setup_margin {*}$repair_options {*}[expr {$round > 1 ? "-few_cells" : ""}]
+  repair_timing -setup -setup_margin $setup_margin -few_cells {*}$repair_options
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only {*}$repair_options
 
   set repaired {}
@@ -557,12 +614,82 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# CHANGES BY ECO
+# Cells that the copies added or the sweep removed carry the ECO of the endpoint that they were built or swept for.
+# A repair buffer or a resized base cell takes the ECO of the nearest such cell across its signal nets, or both
+# where they are equally near or none is within eight nets.
+proc nearest_ecos {inst} {
+  set seen [dict create $inst 1]
+  set level [list $inst]
+  for {set depth 0} {$depth < 8 && [llength $level]} {incr depth} {
+    set ecos {}
+    set next {}
+    foreach current $level {
+      foreach iterm [$current getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {[dict exists $seen $other_inst]} continue
+          dict set seen $other_inst 1
+          if {[dict exists $::cell_eco [$other_inst getName]]} {
+            dict set ecos [dict get $::cell_eco [$other_inst getName]] 1
+          }
+          lappend next $other_inst
+        }
+      }
+    }
+    if {[dict size $ecos]} {
+      return [lsort [dict keys $ecos]]
+    }
+    set level $next
+  }
+  return {A B}
+}
+
+set changes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  if {![dict exists $base_cells $name]} {
+    set change added
+  } else {
+    lassign [dict get $base_cells $name] base_master base_location base_orient
+    set moved [expr {[$inst getLocation] ne $base_location || [$inst getOrient] ne $base_orient}]
+    set resized [expr {[[$inst getMaster] getName] ne $base_master}]
+    if {!$moved && !$resized} continue
+    set change [expr {$moved ? "moved" : "resized"}]
+  }
+  set ecos [expr {[dict exists $cell_eco $name] ? [dict get $cell_eco $name] : [nearest_ecos $inst]}]
+  lappend changes [list $change $name $ecos]
+}
+dict for {name base} $base_cells {
+  if {[[$db findMaster [lindex $base 0]] getType] eq "CORE_SPACER" || [$block findInst $name] ne "NULL"} continue
+  set ecos [expr {[dict exists $cell_eco $name] ? [dict get $cell_eco $name] : {A B}}]
+  lappend changes [list removed $name $ecos]
+}
+set file [open $out/eco_changes.tsv w]
+puts $file "change\tcell\teco"
+foreach change [lsort -index 1 $changes] {
+  lassign $change kind name ecos
+  puts $file "$kind\t$name\t[join $ecos ,]"
+}
+close $file
+foreach eco {A B} {
+  set counts {added 0 moved 0 resized 0 removed 0}
+  foreach change $changes {
+    if {$eco in [lindex $change 2]} {
+      dict incr counts [lindex $change 0]
+    }
+  }
+  puts "ECO $eco: [dict get $counts added] added, [dict get $counts moved] moved, [dict get $counts resized] resized in place,\
+    [dict get $counts removed] removed"
+}
+
 # TIMING
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/$stage.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/$stage.spef
-}
+read_corner_parasitics $out/$stage.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

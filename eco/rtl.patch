@@ -8,34 +8,37 @@
    input  logic quadtree_idle
  );
  
-@@ -139,6 +140,27 @@
- 
-   assign state_new = new_state;
+@@ -204,6 +205,30 @@
+     end
+   end
  
 +  // FOREGROUND COUNT
-+  // Raw classes of the blocks in the picture, before dilation; the count holds from the last pair until the load.
-+  logic [1:0] pair_foreground;
++  // Raw classes of the blocks in the picture, before dilation. They are registered with the pair sums and counted a
++  // cycle later, off the classification path. The count holds from the last pair until the load.
++  logic [1:0] sum_foreground;
 +  logic [6:0] foreground_count;
-+
-+  always_comb begin
-+    for (int k = 0; k < 2; k++) begin
-+      pair_foreground[k] = !pair_below && classified[k].class_code == CLASS_FOREGROUND;
-+    end
-+  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
++      sum_foreground <= '0;
 +      foreground_count <= 7'd0;
-+    end else if (sums_valid) begin
-+      foreground_count <= (first_pair ? 7'd0 : foreground_count) + 7'(pair_foreground[0]) + 7'(pair_foreground[1]);
++    end else begin
++      if (sums_valid) begin
++        for (int k = 0; k < 2; k++) begin
++          sum_foreground[k] <= !pair_below && classified[k].class_code == CLASS_FOREGROUND;
++        end
++      end
++      if (sum_valid) begin
++        foreground_count <= (first64 ? 7'd0 : foreground_count) + 7'(sum_foreground[0]) + 7'(sum_foreground[1]);
++      end
 +    end
 +  end
 +
 +  assign nodes_mostly_foreground = foreground_count >= 7'(MOSTLY_FOREGROUND_BLOCKS);
 +
-   // PAIR SUMS
-   logic sum_valid;
-   logic sum_last;
+   // CTU SETTINGS
+   logic [1:0] slot;
+   logic [3:0] ctu_channel;
 --- a/rtl/mdu_command.sv
 +++ b/rtl/mdu_command.sv
 @@ -7,7 +7,8 @@
@@ -152,10 +155,10 @@
  
    assign crosses_bottom = bottom_row > walk_rows_minus1;
 +
-+  // The T_ECO compare reads the record's count select, equal to the upper node's at depths 1 and 2, so that it reuses
-+  // the placed multiplexer. The 8x8 select then lies ahead of the stop decision, which has the slack for it.
++  // The T_ECO compare reads the count of the upper nodes' own multiplexer, so that the stop decision never waits for
++  // the 8x8 select.
 +  assign busy_background = (depth == 2'd1 || depth == 2'd2) && upper_node.all_background
-+                           && current_node.count >= walk_t_eco;
++                           && upper_node.count >= walk_t_eco;
 +
    assign stop = depth == 2'd3
 -                || (!crosses_bottom && (upper_node.all_background || upper_node.no_foreground || upper_static));

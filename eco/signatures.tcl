@@ -1,15 +1,44 @@
-# Every net gets the value it takes on 512 random patterns of the registers, ports and SRAM outputs, so that nets of
+# Every net gets the value it takes on 1,856 random patterns of the registers, ports and SRAM outputs, so that nets of
 # the base database and of the patched netlist can be matched by function. Sources are keyed by name and a register
 # by its RTL name, without the suffix that synthesis appends, so that both designs give a source the same patterns.
-set signature_bits 512
+set signature_bits 1856
 set signature_mask [expr {(1 << $signature_bits) - 1}]
+
+# Patterns come in words of 64, with each source at one with the word's probability. The strongly biased words let
+# wide conditions such as a CU of all background blocks occur, which even patterns never show, so that a change of
+# function behind such a condition is seen. A change that shows on about one pattern in fifty, such as the last
+# visit of a walk that the T_ECO row splits, needs the 24 even words to be seen for certain.
+set word_bias [concat [lrepeat 24 0] {-4 -8 -16 4 8}]
+
+# The even words alone judge whether a net is rare: a net that takes one of its values on fewer than 16 of them is
+# copied, never matched, since rare functions look alike on so few patterns.
+set even_mask 0
+set even_bits 0
+foreach bias $word_bias {
+  set even_mask [expr {($even_mask << 64) | ($bias == 0 ? 0xFFFFFFFFFFFFFFFF : 0)}]
+  incr even_bits [expr {$bias == 0 ? 64 : 0}]
+}
+
+proc is_rare {signature} {
+  set ones [regexp -all 1 [format %llb [expr {$signature & $::even_mask}]]]
+  expr {$ones < 16 || $ones > $::even_bits - 16}
+}
+
+proc random_word {state_name} {
+  upvar $state_name state
+  set state [expr {($state * 6364136223846793005 + 1442695040888963407) & 0xFFFFFFFFFFFFFFFF}]
+  expr {($state ^ ($state >> 29)) & 0xFFFFFFFFFFFFFFFF}
+}
 
 proc source_signature {key} {
   set state [expr {([zlib crc32 $key] << 32) | [zlib crc32 [string reverse $key]]}]
   set value 0
-  for {set word 0} {$word < $::signature_bits / 64} {incr word} {
-    set state [expr {($state * 6364136223846793005 + 1442695040888963407) & 0xFFFFFFFFFFFFFFFF}]
-    set value [expr {($value << 64) | ($state ^ ($state >> 29))}]
+  foreach bias $::word_bias {
+    set word [random_word state]
+    for {set draw 1} {$draw < abs($bias)} {incr draw} {
+      set word [expr {$bias < 0 ? $word & [random_word state] : $word | [random_word state]}]
+    }
+    set value [expr {($value << 64) | $word}]
   }
   return $value
 }

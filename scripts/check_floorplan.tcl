@@ -399,6 +399,10 @@ if {[llength $off_enable]} {
 
 # SPARE CLOCK LEAVES
 # Once the tree is built, every leaf that clocks the units that the functional changes touch keeps spare inputs.
+# After the functional changes, whose registers take those spare inputs, a leaf may drive up to the fanout limit.
+if {[info exists ::env(LEAF_SINKS_LIMIT)]} {
+  set spare_leaf_sinks $::env(LEAF_SINKS_LIMIT)
+}
 set leaves 0
 set spare_inputs 0
 set crowded 0

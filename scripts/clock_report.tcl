@@ -128,6 +128,10 @@ foreach corner {slow fast} {
 
 # SPARE LEAF INPUTS
 # Leaves that clock registers of the units that the functional changes touch, with their free inputs under the limit.
+# After the functional changes, whose registers take those spare inputs, a leaf may drive up to the fanout limit.
+if {[info exists ::env(LEAF_SINKS_LIMIT)]} {
+  set spare_leaf_sinks $::env(LEAF_SINKS_LIMIT)
+}
 set leaves 0
 set spare_inputs 0
 set crowded 0

@@ -23,6 +23,7 @@ step() {
 # on no supply net; the later steps then fail too.
 step tools make tools
 step bench make bench
+step eco-bench make eco-bench ECO_BENCH_CHECKS=lock,design,bench
 step flow make place
 step reset-xcheck make reset-xcheck
 step scan-sim make scan-sim
