@@ -15,3 +15,8 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 14,signoff_clean_checkout.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make signoff from a clean clone of main at 623af0c: SIGNOFF PASS, 31 checks, and every own check passes"
 15,drc_extra_rules.rst,6_1_final,,,,,0,765626,50.4,"DRC with the kit's extra rules on the layout of run 13: no marker, 28 minutes"
 16,eco.rst,6_1_final,-0.22,-0.61,0.07,0,0,768770,50.6,"ECO on the routed base: 189 cells added (22 registers), 44 removed, 56 moved; sign-off setup -0.726 ns at the slow corner, hold +0.032 ns; frozen placement 100 changes; equivalence, DRC, LVS, IR pass"
+17,eco_closure.rst,6_1_final,1.17,0,0.07,0,0,765626,50.4,"base: whole sign-off run with the outline goal in the limits: SIGNOFF PASS, setup +1.153 ns, hold +0.032 ns, figures as recorded"
+18,eco_closure.rst,6_1_final,-0.94,-13.55,0.05,0,0,,,"ECO trial: T_ECO flag for each node formed at load; load path through the classifier misses, ECO A 547 added and 30 moved; rejected"
+19,eco_closure.rst,6_1_final,0.07,0,0.05,0,0,,,"ECO: compare on the depth 0 to 2 count, sign-off's RC corners in the repair, few-cell repair; 3 changed endpoints missed on 512 patterns, not equivalent at dec_data[38]"
+20,eco_closure.rst,6_1_final,-0.31,-0.63,0.05,0,0,,,"ECO: 1,856 patterns find all 19 changed endpoints; ECO B's foreground count misses on the classification path"
+21,eco_closure.rst,6_1_final,0.15,0,0.05,0,0,770108,50.5,"ECO: raw foreground bits registered with the pair sums; sign-off setup +0.153 ns, hold +0.046 ns, every check passes but the record; ECO A 316 and ECO B 66 cells added or moved"
