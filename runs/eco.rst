@@ -1,8 +1,8 @@
 ECO on the routed base
 ======================
 
-Run 16 in the table. Runs 18 to 21 closed it; see the run record "ECO closure". The ECO revision is made by ``make eco-gds``: the patched RTL is synthesized with the base
-settings, and ``eco/eco.tcl`` copies the changed cones into the routed base database (``build/flow/6_1_final.odb``),
+Run 16 in the table, which runs 18 to 21 took to closure (see the run record "ECO closure"). The ECO revision is
+made by ``make eco-gds``: the patched RTL is synthesized with the base settings, and ``eco/eco.tcl`` copies the changed cones into the routed base database (``build/flow/6_1_final.odb``),
 repairs them, routes them and writes ``build/eco/flow/6_1_final.{odb,def,v,spef,gds}``. The whole run takes about
 two minutes.
 
