@@ -73,11 +73,14 @@ define run_clock_check
 endef
 
 # VIEWS
+# The router times inputs of a gate that carry one signal as switching together, where sign-off's timer takes them
+# one by one. That made the Liberty view of bgo_valid 37 ps faster than the block in early paths.
+VIEW_TIMER_SETTINGS := set_joint_inputs 0
+
+# $(1) step of the views script, $(2) log, $(3) settings of the step
 define run_views
-@echo "views $(1): laypnr, log in $(FLOW_OUT)/logs/views_$(1).log"
-@VIEW_CORNER=$(1) VIEWS_OUT=$(VIEWS_OUT) FINAL_DB=$(FINAL).odb FINAL_SPEF=$(FINAL).spef \
-  laypnr -threads $(THREADS) -no_splash -exit scripts/write_views.tcl > $(FLOW_OUT)/logs/views_$(1).log 2>&1 || \
-  { tail -20 $(FLOW_OUT)/logs/views_$(1).log; exit 1; }
+VIEW_TIMER_SETTINGS="$(VIEW_TIMER_SETTINGS)" $(3) VIEW_STEP=$(1) \
+  laypnr -threads $(VIEW_THREADS) -no_splash -exit scripts/write_views.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
 # PICTURES
