@@ -28,7 +28,7 @@ STAMP := scripts/stamp
 LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(FUNC_SDC)
 
 .PHONY: all synth floorplan power_grid scan place_global place place_detail cts global_route detail_route final gds \
-        check-floorplan check-clock check-layout signoff views \
+        check-floorplan check-clock check-layout signoff release views \
         equivalence early bench test images clean FORCE
 
 all: place
@@ -110,37 +110,12 @@ early: $(PLACED).odb
 bench:
 	signoff run signoff/sultana_mdu.toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 
-# SIGN-OFF
-# Rebuilds what changed up to the GDS, runs the command on it, then the project's own checks, the scan shift on the
-# final netlist. Every check runs, and the target fails if any of them fails.
-SIGNOFF_OUT ?= build/signoff
-OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim
-
-signoff: $(FINAL).gds
-	@status=0; \
-	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v || { echo "$$check: FAIL"; status=1; }; \
-	done; \
-	exit $$status
-
 # Insertion delay, skew, the SRAMs' clocks against their read registers, and the spare clock leaf inputs.
 check-clock: $(FINAL).odb
 	$(call run_clock_check,$(FINAL).odb,$(FINAL).spef)
 
 check-layout: $(FINAL).odb
 	@$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=$(FINAL)
-
-# HAND-OFF VIEWS
-VIEWS_OUT := build/views
-
-views: $(FINAL).gds
-	@mkdir -p $(VIEWS_OUT)
-	@cp $(FINAL).gds $(VIEWS_OUT)/$(DESIGN_TOP).gds
-	@cp $(FINAL).spef $(VIEWS_OUT)/$(DESIGN_TOP).spef
-	$(call run_views,slow)
-	$(call run_views,fast)
-	@ls $(VIEWS_OUT)
 
 images: $(PLACED).odb $(FINAL).odb
 	$(call run_image,$(PLACED).def,$(FLOW_OUT)/placed.png)
@@ -150,8 +125,9 @@ test:
 	bash scripts/test.sh
 
 # RESET AND SCAN SIMULATIONS
-# Both run in the simulator in four states and fail when their netlist, the simulator or a pass line is missing.
-# The reset check takes the RTL and the synthesized netlist, the scan check the placed netlist with its chains.
+# These run in the simulator in four states and fail when their netlist, the simulator or a pass line is missing.
+# The reset check takes the RTL and the synthesized netlist, the scan check the placed netlist with its chains, and
+# the SRAM read check the RTL.
 .PHONY: reset-xcheck scan-sim
 SIMULATION_OUT := build/checks
 SYNTH_NETLIST := $(FLOW_OUT)/1_synth.v
@@ -183,4 +159,64 @@ scan-sim: | $(SIMULATION_OUT)
 	  status=$$?; grep -E '^(ERROR|chain|SCAN SIM)' $(SIMULATION_OUT)/scan_sim.log || tail -5 $(SIMULATION_OUT)/scan_sim.log; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN SIM PASS' $(SIMULATION_OUT)/scan_sim.log || { echo "scan-sim: failed"; exit 1; }
 
+# The bench runs with a checker bound into every SRAM macro. A bank clocked on the falling edge passes every
+# zero-delay test at the ports, so the checker fails any change of A_DOUT away from a rising edge of clk.
+.PHONY: sram-read-check
+SRAM_READ_RUNS := workload reset dec_stalls
+SRAM_READ_ARGS_workload := +test=workload
+SRAM_READ_ARGS_reset := +test=reset
+SRAM_READ_ARGS_dec_stalls := +test=dec_stalls +seed=3
+SRAM_MACRO_COUNT := 13
+SRAM_READ_FILES = $(RTL_FILES) tb/sultana_mdu_tb.sv tb/sram_read_check.sv
+
+define sram_read_run
+log=$(SIMULATION_OUT)/sram_read_$(1).log; rm -f $$log; \
+echo "sram-read-check $(SRAM_READ_ARGS_$(1)), log in $$log"; \
+$(call run_simulation,$$log,sultana_mdu_tb,$(SRAM_READ_FILES),$(SRAM_READ_ARGS_$(1)) +period_ns=$(FUNC_PERIOD_NS)); \
+run_status=$$?; \
+{ grep '^ERROR' $$log | head -3; grep '^BENCH' $$log; } 2> /dev/null; \
+bound=$$(grep -cE '^SRAM READ .*: [0-9]+ changes of A_DOUT' $$log 2> /dev/null); \
+idle=$$(grep -cE '^SRAM READ .*: 0 changes of A_DOUT' $$log 2> /dev/null); \
+late=$$(grep -cE '^SRAM READ .*, [1-9][0-9]* away from' $$log 2> /dev/null); \
+echo "sram-read-check $(1): $${bound:-0} macros checked, $${idle:-0} never read, $${late:-0} read off a rising edge"; \
+if [ ! -s $$log ]; then echo "sram-read-check $(1): no log"; status=1; \
+elif [ "$$late" != 0 ]; then echo "sram-read-check $(1): read data off a rising edge of clk"; status=1; \
+elif ! grep -q '^BENCH PASS' $$log; then echo "sram-read-check $(1): no BENCH PASS"; status=1; \
+elif [ $$run_status -ne 0 ]; then echo "sram-read-check $(1): the simulator ended with $$run_status"; status=1; \
+elif [ "$$bound" != $(SRAM_MACRO_COUNT) ] || [ "$$idle" != 0 ]; then \
+  echo "sram-read-check $(1): expected $(SRAM_MACRO_COUNT) macros, each read at least once"; status=1; \
+fi;
+endef
+
+sram-read-check: | $(SIMULATION_OUT)
+	@status=0; \
+	$(foreach run,$(SRAM_READ_RUNS),$(call sram_read_run,$(run))) \
+	if [ $$status -eq 0 ]; then echo "SRAM READ CHECK PASS"; else echo "SRAM READ CHECK FAIL"; fi; \
+	exit $$status
+
 include eco/eco.mk
+
+# HAND-OFF VIEWS
+# Both revisions, so the rules come after the ECO variables.
+include views.mk
+
+# SIGN-OFF
+# Rebuilds what changed in both revisions up to their GDS, runs the command on each with its figures recorded, then
+# the project's own checks on each. Every check runs, and the target fails if any of them fails.
+# make release adds the command's release bars, under which nothing may stay open.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_FLAGS ?= --record
+OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check
+
+signoff: $(FINAL).gds $(ECO_FINAL).gds
+	@status=0; \
+	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	signoff run signoff/sultana_mdu_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || { echo "eco-own-checks: FAIL"; status=1; }; \
+	exit $$status
+
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release" SIGNOFF_OUT=build/release

@@ -1,82 +1,385 @@
 Sultana-MDU integration notes
 =============================
 
-Sultana-MDU is delivered as a hard block for flat placement in the encoder's top level. These notes cover what the chip
-needs to place it, feed it and time it. The ports and their behaviour are given in the interface note.
+Sultana-MDU is delivered as a hard block for flat placement in the encoder's top level, in two revisions. The base
+revision (``sultana_mdu``) is the frozen design. The ECO revision (``sultana_mdu_eco``) adds the two functional changes
+of the ECO note by a scripted change of the routed base, and its cell is still called ``sultana_mdu``. Both have the
+same outline, pins, power grid and clock tree, so the chip can place either in the same spot. The ports and their
+behaviour are specified in the interface note.
+
+The figures below name the run that made them, by its number in the run table. Runs 14 and 16 are the whole sign-off
+runs of the base and the ECO revision. The ECO layout has since been reworked, and its whole sign-off run on the
+reworked layout, from which the views are written, gave the same power and drop as run 16. Run 17 wrote the hand-off
+views of both revisions, timed their ports and measured the clock tree with sign-off's parasitics.
+
+Outline and pins
+----------------
+
+The die is 2787.36 by 1406.16 um, a 2:1 rectangle whose long edges face north and south. Every signal pin is a
+Metal4 rectangle of 0.2 by 0.72 um on the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east
+     - Count
+     - x of the pin centres (um)
+     - Pitch
+   * - north
+     - ``cur_data[0]`` to ``[127]``, ``cur_valid``, ``cur_ready``
+     - 130
+     - 23.52 to 704.64
+     - 5.28 um
+   * - north
+     - ``prv_data[0]`` to ``[127]``, ``prv_valid``, ``prv_ready``
+     - 130
+     - 709.92 to 1391.04
+     - 5.28 um
+   * - north
+     - ``bgi_data[0]`` to ``[127]``, ``bgi_valid``, ``bgi_ready``
+     - 130
+     - 1396.32 to 2077.44
+     - 5.28 um
+   * - north
+     - ``bgo_data[0]`` to ``[127]``, ``bgo_valid``, ``bgo_ready``
+     - 130
+     - 2082.72 to 2763.84
+     - 5.28 um
+   * - south
+     - ``cmd_data[0]`` to ``[31]``, ``cmd_valid``, ``cmd_ready``, ``dec_data[0]`` to ``[39]``, ``dec_valid``,
+       ``dec_ready``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to
+       ``[7]``
+     - 96
+     - 937.44 to 1849.44
+     - 9.6 um, 9.12 to 10.08 um on the track grid
+
+The north edge follows the fetch engine's port order, so it must face the fetch engine. The south edge faces motion
+search. Signals use Metal1 to Metal5, and the grid uses Metal5 and TopMetal1. The abstract blocks Metal1 to TopMetal1
+over the whole die. TopMetal2 is the chip's and may cross the block anywhere.
+
+Supply
+------
+
+The supply pins are the block's TopMetal1 straps, which run the full height of the die from north to south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Straps
+     - Width
+     - x of the first and last strap's west edge (um)
+     - Pitch
+   * - ``VDD``
+     - 36
+     - 2.2 um
+     - 65.68 to 2711.68
+     - 75.6 um
+   * - ``VSS``
+     - 37
+     - 2.2 um
+     - 27.88 to 2749.48
+     - 75.6 um
+
+The straps of the two nets alternate 37.8 um apart. The chip feeds every strap from TopMetal2 with vias along its
+length. The block's own static drop is measured with ideal supplies at these pins, at the power of the sustained
+workload of the testbench at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Run
+     - Power
+     - Drop on ``VDD``
+     - Drop on ``VSS``
+   * - base
+     - 14
+     - 131.0 mW
+     - 0.09% (1.11 mV)
+     - 0.11% (1.35 mV)
+   * - ECO
+     - 16
+     - 131.2 mW
+     - 0.09% (1.11 mV)
+     - 0.11% (1.35 mV)
+
+The power and the drop are estimates, because about half of the power is the SRAMs', which comes from their Liberty
+alone.
+
+The requirement of 3% per rail covers the whole path from the chip's supply to the cells, and the drops of the two
+levels add. We give the block 0.5% (6 mV at 1.2 V), which leaves room for other workloads, and the chip 2.5% (30 mV)
+from its supply to the block's TopMetal1 pins. The chip's own analysis must draw the block's current, about 110 mA at
+this power, at these pins.
+
+Clock
+-----
+
+``clk`` is the only clock, at 120 MHz in function and 30 MHz in scan shift. Both revisions keep the base clock tree,
+and the ECO's registers hang on existing leaves. The insertion delays below count from the clock edge at the port,
+with the port driven by ``sg13g2_buf_4`` as the block's constraints assume (about 0.07 ns of it at the slow corner).
+They come from the clock check on the final database with sign-off's parasitics for each corner (run 17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - Registers, least to most (mean)
+     - SRAMs
+     - Skew at the registers
+   * - base
+     - slow
+     - 1.312 to 1.492 ns (1.412)
+     - 1.305 to 1.427 ns
+     - 0.180 ns
+   * - base
+     - fast
+     - 0.574 to 0.676 ns (0.634)
+     - 0.588 to 0.616 ns
+     - 0.102 ns
+   * - ECO
+     - slow
+     - 1.312 to 1.492 ns (1.415)
+     - 1.306 to 1.428 ns
+     - 0.180 ns
+   * - ECO
+     - fast
+     - 0.574 to 0.676 ns (0.635)
+     - 0.588 to 0.622 ns
+     - 0.102 ns
+
+``make check-clock`` reads the flow's own extraction at nominal capacitance, and so gives lower figures for the base
+(mean 1.297 ns and skew 0.156 ns at the slow corner, 0.577 ns and 0.073 ns at the fast one). The Liberty views carry
+the spread of the register latencies as their clock tree path. On the ECO database the same check names 12 leaves
+with more than six sinks, which is where the ECO's registers took the spare inputs that the tree was built with.
+
+Reset and test
+--------------
+
+- ``rst_n`` may be asserted at any time and must stay low for at least 3 cycles of ``clk``. Its release passes
+  through the block's two-flop synchronizer, so the logic leaves reset at the second rising edge of ``clk`` after
+  ``rst_n`` rises, ``cmd_ready`` rises at the third, and the first command word can move at the fourth.
+- After a reset the fetch engine, the command source and motion search must restart with the block at a CTU boundary.
+  A CTU cut by the reset is dropped.
+- ``test_mode`` is high only on the tester. It bypasses the synchronizer, so ``rst_n`` then acts directly and the
+  logic leaves reset as ``rst_n`` rises.
+- ``scan_en`` selects the scan path of every scan flop and enables every clock gate. Both ``test_mode`` and
+  ``scan_en`` are low in function and held high for the whole shift, which runs at 30 MHz.
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ECO's registers joined the chain of their nearest
+register, as listed in the ECO layout's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - base
+     - 910
+     - 910
+     - 910
+     - 911
+     - 910
+     - 910
+     - 910
+     - 911
+   * - ECO
+     - 913
+     - 914
+     - 914
+     - 914
+     - 913
+     - 913
+     - 913
+     - 912
+
+Timing at the ports
+-------------------
+
+The budgets below are the input and output delays of the block's constraints, which is the time that the chip may
+take outside the block. The block meets its own timing in the rest of the period. Every minimum is 0. Both modes
+hold a setup uncertainty of 0.25 ns, a hold uncertainty of 0.05 ns and 5% derates, with ``sg13g2_buf_4`` driving
+each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``, 8.333 ns
+     - ``shift``, 33.333 ns
+   * - ``cur``, ``prv``, ``bgi``, ``bgo``, in and out
+     - 3.3 ns
+     - 10.0 ns
+   * - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
+     - 4.2 ns
+     - 10.0 ns
+   * - ``dec_data``, ``dec_valid``, ``dec_ready``
+     - 4.5 ns
+     - 10.0 ns
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 2.5 ns
+     - 10.0 ns
+   * - ``test_mode``, ``scan_en`` held at
+     - 0
+     - 1
+
+The budgets count from the mean clock arrival at the block's registers, which the SDC names through one register
+near that mean. A chip that times the block from its Liberty view adds that arrival to its input delays and subtracts
+it from its output delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Slow
+     - Typical
+     - Fast
+     - Run
+   * - base
+     - 1.412 ns
+     - 0.916 ns
+     - 0.634 ns
+     - 14
+   * - ECO
+     - 1.415 ns
+     - 0.917 ns
+     - 0.635 ns
+     - sign-off of the reworked layout
+
+The chip applies its 5% derates to the view as to any cell. The view's clock-to-output arcs are nominal, and its
+setup and hold arcs already hold the block's own derates.
+
+The worst port slack of each interface in mode ``func``, setup at the slow corner and hold at the fast one, with
+sign-off's parasitics (run 17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base setup
+     - Base hold
+     - ECO setup
+     - ECO hold
+   * - ``cur``, ``prv``, ``bgi`` inputs, ``bgo_ready``
+     - 1.615 ns
+     - 0.113 ns
+     - 1.612 ns
+     - 0.114 ns
+   * - ``cur``, ``prv``, ``bgi`` readies, ``bgo`` outputs
+     - 1.255 ns
+     - 0.291 ns
+     - 1.258 ns
+     - 0.290 ns
+   * - ``cmd_data``, ``cmd_valid``
+     - 1.293 ns
+     - 0.154 ns
+     - 0.465 ns
+     - 0.156 ns
+   * - ``cmd_ready``
+     - 2.907 ns
+     - 0.274 ns
+     - 2.888 ns
+     - 0.278 ns
+   * - ``dec_ready``
+     - 1.212 ns
+     - 0.124 ns
+     - 0.153 ns
+     - 0.136 ns
+   * - ``dec_data``, ``dec_valid``
+     - 2.704 ns
+     - 0.203 ns
+     - 2.618 ns
+     - 0.205 ns
+   * - ``rst_n``, recovery and removal
+     - 4.288 ns
+     - 0.274 ns
+     - 4.286 ns
+     - 0.274 ns
+   * - ``scan_in``, ``scan_out``
+     - 4.289 ns
+     - 0.154 ns
+     - 4.315 ns
+     - 0.151 ns
+
+Note that the ECO revision leaves ``dec_ready`` only 0.153 ns and ``cmd`` 0.465 ns at the slow corner, because its new
+logic sits behind them: the split bit of the record, which the ``T_ECO`` compare now decides, behind ``dec_ready``, and
+the write of ``T_ECO`` behind ``cmd``. The Liberty views give every port slack within 20 ps of these figures, except
+``bgo_ready``. Its input net is 0.24 pF of wire and pins, which the view holds as one capacitance at the pin, so its
+driving cell is slower there, and the view reads setup 55 ps lower and hold 50 ps higher at the slow corner (30 and 24
+ps at the fast one).
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into ``build/views/``:
+``make views`` writes the views of both revisions into ``build/views/sultana_mdu/`` and
+``build/views/sultana_mdu_eco/``, each from its own final database. Every file is named after the cell,
+``sultana_mdu``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - Files
+     - Content
    * - layout
      - ``sultana_mdu.gds``
+     - the final GDS with the standard cells and SRAMs merged in
    * - abstract
      - ``sultana_mdu.lef``
-   * - timing, one file per corner
-     - ``sultana_mdu_slow.lib``, ``sultana_mdu_fast.lib``
+     - signal pins on Metal4 at the north and south edges, supply pins on TopMetal1, blockages on Metal1 to
+       TopMetal1 over the die
    * - netlist
      - ``sultana_mdu.v``
+     - the final netlist with the scan chains, without fill cells
    * - parasitics
-     - ``sultana_mdu.spef``, from the flow's extraction at nominal RC
+     - ``sultana_mdu_slow.spef``, ``_typ``, ``_fast``
+     - sign-off's extraction, read at max RC (capacitance unit 1.12 pF), nominal and min RC (0.88 pF)
+   * - timing
+     - ``sultana_mdu_slow.lib``, ``_typ``, ``_fast``
+     - one Liberty cell per corner, mode ``func``, each written in a session with only its own corner loaded
    * - constraints
-     - ``sultana_mdu.sdc``, the functional mode as applied to the routed block; scan shift is in ``constraints/shift.sdc``
+     - ``sultana_mdu_func.sdc``, ``sultana_mdu_shift.sdc``
+     - the block's constraints as the timer holds them after reading, with the reference register as a pin name
 
-Each timing view is written in a session with only its own corner loaded, from constraints without a driving cell on the
-clock port, so the fast view carries the fast clock-to-output.
+The SDC files need no helper. The block's own constraints source sign-off's ``sdc.tcl`` to find the reference
+register, and the written files hold its result instead. Their driving cells name no library, so each corner takes
+its own. Read with the netlist and the slow SPEF in a plain OpenSTA session, they give sign-off's worst slacks (run
+17). The Liberty views are written with the clock port undriven, and are for mode ``func``. Scan shift at the chip
+is timed flat, with the netlist, the SPEF and ``sultana_mdu_shift.sdc``.
 
-Placement
----------
+``make views-check`` checks the views of both revisions without rebuilding them, and fails on views older than their
+database. It times each Liberty view in a wrapper against the routed block at the slow and the fast corner, port by
+port, and fails a port whose slack differs by more than 60 ps. It then checks the abstract's pins and blockages and
+that the SDC files need no helper.
 
-- The block is a 2:1 rectangle whose long edges face north and south. Its north edge must face the fetch engine, whose port
-  order it follows from west to east: ``cur``, ``prv``, ``bgi``, ``bgo``, each bus with bit 0 at its west end and its valid
-  and ready pins at its east end.
-- The south edge faces motion search and carries ``cmd``, ``dec``, the clock, the reset and the test pins.
-- The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid. TopMetal2 is the chip's, and may cross the block.
+ECO revision
+------------
 
-Power
------
+The ECO revision keeps the base's outline, pins, grid and clock tree. Firmware sees these differences:
 
-The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps running north to south across the block. The chip feeds them from
-TopMetal2 with vias on every strap. The block's own static drop budget is 3% per rail, measured from its TopMetal1 pins.
-The chip's grid down to those pins has its own share, because the drops of the two levels add.
+- Register address 10, reserved and ignored in the base, holds ``T_ECO``. It is 7 bits wide with a reset value of
+  127, and is one global register that a CTU header does not copy. The quadtree engine takes its value at the start
+  of each tree walk. A 32x32 or 16x16 CU of background blocks whose count is at or above ``T_ECO`` is split.
+- Record bit 39, zero in the base, is set on every record of a CTU in which 56 or more blocks are foreground before
+  dilation.
+- Firmware that leaves address 10 alone sees the base's records, apart from bit 39. At the reset value the new split
+  applies only to a CU whose count has saturated at 127.
 
-Clock and reset
----------------
+Estimates and what was not checked
+----------------------------------
 
-- ``clk`` is the only clock, 120 MHz in function and 30 MHz in scan shift.
-- ``rst_n`` may be asserted at any time and released at any time. The block synchronizes the release itself. It must be
-  low for at least 3 cycles of ``clk``.
-- After a reset the fetch engine, the command source and motion search restart at a CTU boundary with the block.
-- ``test_mode`` is high only on the tester, where it hands the reset directly to ``rst_n``. ``scan_en`` selects the
-  scan chains. Both are low in function.
-
-Timing at the ports
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Budget inside the block
-     - Note
-   * - ``cur``, ``prv``, ``bgi``, ``bgo``
-     - 3.3 ns in and out
-     - the fetch engine is adjacent
-   * - ``cmd``
-     - 4.2 ns
-     - motion search is far away
-   * - ``dec``
-     - 4.5 ns
-     - motion search is far away
-   * - clock, reset and test pins
-     - 30% of the period
-     - in both modes
-
-Budgets count from the mean clock arrival at the block's registers. The chip balances its own port registers to that
-arrival, which the timing views give.
+- The SRAMs are taken from the kit's Liberty and abstract only. Every timing figure with an SRAM on its path, the
+  power (about half of it in the SRAMs) and the drop that follows from it are estimates, and DRC and LVS take the
+  SRAMs as black boxes.
+- The port figures are for mode ``func``. Shift was timed at sign-off but not through the views, and the typical
+  views were written but not timed against the block.
+- No chip-level router has read the abstract, and no simulation has run on the view netlist.

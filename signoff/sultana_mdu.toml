@@ -75,3 +75,8 @@ build = "python3 tests/faults/scan_enable_cut.py build/flow/3_2_detail_place.v"
 command = "make scan-sim"
 says = "SCAN SIM FAIL"
 needs = ["build/flow/3_2_detail_place.v"]
+
+[[fault]]
+patch = "tests/faults/bank_clock_inverted.patch"
+command = "make sram-read-check"
+says = "SRAM READ CHECK FAIL"
