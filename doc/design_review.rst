@@ -137,3 +137,22 @@ given only the requirements, the specification and the plan.
      - The pair's raw foreground bits are registered with the pair sums and counted a cycle later. The last pair is
        counted at the edge at which ``load_pending`` rises, before the node array can load.
      - ECO sign-off, run 21
+   * - 21
+     - An ECO netlist that never counts the last pair of blocks passes every run, since no CTU's flag depends on
+       blocks 62 and 63.
+     - minor
+     - Two CTUs whose flag the last pair decides, one with 56 foreground blocks and one with 55 behind a 400-cycle stall.
+     - ``test=eco``
+   * - 22
+     - An ECO netlist whose walk takes ``T_ECO`` when the previous walk ends, not at its own start, passes every run,
+       since every write lands early in its window.
+     - minor
+     - Writes accepted right after the last record of the CTU before, on the first edge of the window after a
+       one-record CTU, and on the edge of the CTU's own last data beat, each held by the testbench to that edge.
+     - ``test=eco``
+   * - 23
+     - The specification does not say which CTU a ``T_ECO`` write reaches before the first CTU after a reset.
+     - minor
+     - A write accepted no later than that CTU's last data beat reaches it.
+     - the specification only; no run writes ``T_ECO`` before the first CTU after a reset
+

@@ -30,10 +30,10 @@ Register address 10, which the base keeps reserved, becomes ``T_ECO``.
 ``T_ECO`` is one global register and not part of the CTU context, so a header does not copy it. The quadtree engine
 takes its value when it starts the tree walk of a CTU, and the whole walk uses that value. A write accepted after the
 first record of CTU ``n-1`` has moved on ``dec``, and no later than the edge that accepts the last data beat of CTU
-``n``, reaches CTU ``n`` and every later CTU, and not CTU ``n-1``. For the first CTU after a reset, a write accepted no later than the edge that accepts its last data beat reaches
-it. In any other window the CTU that a write first reaches depends on the timing of the streams, and the order is
-free. Note that a write following the header of CTU ``n`` on the command stream can
-still reach CTU ``n``, because its walk starts long after its header.
+``n``, reaches CTU ``n`` and every later CTU, and not CTU ``n-1``. For the first CTU after a reset, a write accepted no
+later than the edge that accepts its last data beat reaches it. In any other window the CTU that a write first reaches
+depends on the timing of the streams, and the order is free. Note that a write following the header of CTU ``n`` on the
+command stream can still reach CTU ``n``, because its walk starts long after its header.
 
 The quadtree table gains one row, evaluated right after "crosses the bottom of the picture":
 
@@ -145,9 +145,17 @@ objects for the foreground, and the static row is kept from stopping by ``T_STAT
 
 Each ``T_ECO`` write follows the header of the CTU that it must first reach. The testbench holds it until the first
 record of the CTU before has moved, and holds the CTU's data until the CTUs before it have finished, so the write lands
-in the previous CTU's walk and reaches the next walk exactly. The register scene no longer writes address 10, and the
-other scenes are the base scenes with the records that the model now gives. The sign-off configuration for this
-revision is ``signoff/sultana_mdu_eco.toml``.
+in the previous CTU's walk and reaches the next walk exactly.
+
+Three more ``T_ECO`` writes test the end of the window. One is accepted on the edge after the last record of the CTU
+before has moved, and one on the edge after the only record of a one-record CTU, which is the first edge of the
+window. The third is accepted on the edge that takes the last data beat of its own CTU. The testbench fails a run in
+which any of these writes misses its edge. Two CTUs with 56 and 55 foreground blocks (blocks 8 to 63 and 8 to 62)
+let the last pair of blocks decide the flag in both directions, and a 400-cycle stall on ``dec`` before the second
+makes its count hold for about 200 cycles until its tree walk starts.
+
+The register scene no longer writes address 10, and the other scenes are the base scenes with the records that the
+model now gives. The sign-off configuration for this revision is ``signoff/sultana_mdu_eco.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +163,7 @@ revision is ``signoff/sultana_mdu_eco.toml``.
    * - Run
      - Result
    * - testbench, 11 runs (10 base runs on the ECO's case files and ``eco``)
-     - pass, 258 cycles per CTU, latency 95 cycles, under 20 s together
+     - pass, 258 cycles per CTU, latency 95 cycles; the check takes about 20 s, most of it compilation
    * - coverage
      - 100% of lines and branches
    * - mutants, default draw
@@ -165,9 +173,16 @@ revision is ``signoff/sultana_mdu_eco.toml``.
    * - gate-level simulation of the ECO's synthesized netlist
      - all 11 runs pass from three random starts and from all ones
 
-We also ran ``eco`` on four altered copies of the patched RTL: the compare reading ``T_ECO`` in place of the walk's
-copy, the foreground count not restarted with each CTU, blocks below the picture counted, and ``>`` in place of
-``>=``. Each run failed.
+We also ran ``eco`` on seven altered copies of the patched RTL. Each run failed:
+
+- the compare reading ``T_ECO`` in place of the walk's copy;
+- the foreground count not restarted with each CTU;
+- blocks below the picture counted;
+- ``>`` in place of ``>=``;
+- the foreground count enabled only when the pair is not the last, so blocks 62 and 63 are never counted;
+- the walk's threshold taken from a copy of ``T_ECO`` staged when the previous tree walk ends, instead of ``T_ECO`` at
+  the tree start;
+- the last pair of blocks added to the foreground count a second time in the cycle after it.
 
 The surviving mutant of the default draw inverts the clock of one picture buffer bank, as in the base. These runs
 cover the function and the synthesized netlist only. The routed netlist, equivalence, layout and frozen checks belong
