@@ -7,9 +7,8 @@ of the ECO note by a scripted change of the routed base, and its cell is still c
 same outline, pins, power grid and clock tree, so the chip can place either in the same spot. The ports and their
 behaviour are specified in the interface note.
 
-The figures below name the run that made them, by its number in the run table. Runs 14 and 16 are the whole sign-off
-runs of the base and the ECO revision. The ECO layout has since been reworked, and its whole sign-off run on the
-reworked layout, from which the views are written, gave the same power and drop as run 16. Run 17 wrote the hand-off
+The figures below name the run that made them, by its number in the run table. Runs 17 and 21 are the whole sign-off
+runs of the base and the ECO revision, on the layouts from which the views are written. Run 22 wrote the hand-off
 views of both revisions, timed their ports and measured the clock tree with sign-off's parasitics.
 
 Outline and pins
@@ -119,7 +118,7 @@ Clock
 ``clk`` is the only clock, at 120 MHz in function and 30 MHz in scan shift. Both revisions keep the base clock tree,
 and the ECO's registers hang on existing leaves. The insertion delays below count from the clock edge at the port,
 with the port driven by ``sg13g2_buf_4`` as the block's constraints assume (about 0.07 ns of it at the slow corner).
-They come from the clock check on the final database with sign-off's parasitics for each corner (run 17).
+They come from the clock check on the final database with sign-off's parasitics for each corner (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -253,13 +252,13 @@ it from its output delays.
      - 1.415 ns
      - 0.917 ns
      - 0.635 ns
-     - sign-off of the reworked layout
+     - 21
 
 The chip applies its 5% derates to the view as to any cell. The view's clock-to-output arcs are nominal, and its
 setup and hold arcs already hold the block's own derates.
 
 The worst port slack of each interface in mode ``func``, setup at the slow corner and hold at the fast one, with
-sign-off's parasitics (run 17):
+sign-off's parasitics (run 22):
 
 .. list-table::
    :header-rows: 1

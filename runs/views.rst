@@ -1,8 +1,8 @@
 Hand-off views and boundary timing
 ==================================
 
-Run 17 in the table. ``make views`` wrote the views of both revisions from their final databases, the base from the
-layout of run 14 and the ECO revision from its reworked layout. ``make views-check`` then timed each Liberty view at
+Run 22 in the table. ``make views`` wrote the views of both revisions from their final databases, the base from the
+layout of runs 14 and 17 and the ECO revision from the layout of run 21. ``make views-check`` then timed each Liberty view at
 the chip's boundary against the routed block. For each revision ``make views`` takes about half a minute and
 ``make views-check`` about one.
 
@@ -11,8 +11,8 @@ Parasitics
 
 The views' SPEF is extracted as sign-off extracts, in OpenROAD with the kit's rules on the layout read back from DEF,
 and written once for each corner with the capacitance unit that sign-off reads there (1.12, 1 and 0.88 pF). We
-compared the three files of each revision with the parasitics folder of its latest sign-off run, the one that
-re-records run 14 (``build/signoff_base/``) and the ECO's on its reworked layout (``build/eco/signoff_full/``)::
+compared the three files of each revision with the parasitics folder of its latest sign-off run, run 17 for the base
+(``build/signoff_base/``) and run 21 for the ECO revision (``build/eco/signoff_full/``)::
 
    diff <(sed 3d build/views/sultana_mdu/sultana_mdu_slow.spef) <(sed 3d build/signoff_base/parasitics/slow_1p08V_125C.spef)
 
@@ -93,7 +93,7 @@ Three settings were found on the way:
 
 An earlier ECO layout, replaced during this work, gave a view 134 ps below the block at ``cmd_valid`` and
 ``cmd_data[30]`` at the slow corner, on the path to the new ``T_ECO`` register. The check failed on it. We did not
-find the cause, and the reworked layout shows no such port.
+find the cause, and the layout of run 21 shows no such port.
 
 Bad inputs
 ----------
