@@ -203,7 +203,8 @@ include views.mk
 # SIGN-OFF
 # Rebuilds what changed in both revisions up to their GDS, runs the command on each with its figures recorded, then
 # the project's own checks on each. Every check runs, and the target fails if any of them fails.
-# make release adds the command's release bars, under which nothing may stay open.
+# make release runs the same with the command's release bars, under which nothing may stay open, against the figures
+# that make signoff recorded.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check
@@ -219,4 +220,4 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds
 	exit $$status
 
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--record --release" SIGNOFF_OUT=build/release
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/release
