@@ -21,3 +21,5 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 20,eco_closure.rst,6_1_final,-0.31,-0.63,0.05,0,0,,,"ECO: 1,856 patterns find all 19 changed endpoints; ECO B's foreground count misses on the classification path"
 21,eco_closure.rst,6_1_final,0.15,0,0.05,0,0,770108,50.5,"ECO: raw foreground bits registered with the pair sums; sign-off setup +0.153 ns, hold +0.046 ns, every check passes but the record; ECO A 316 and ECO B 66 cells added or moved"
 22,views.rst,6_1_final,,,,,,,,"hand-off views of both revisions from the layouts of runs 17 and 21; every port of the Liberty views within 20 ps of the routed block but bgo_ready (55 ps at slow, its net lumped at the pin); make views-check passes at 60 ps; SPEF equal to sign-off's"
+23,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make signoff in a clean clone of 79e0acb: both revisions rebuilt, SIGNOFF PASS on both, every own check passes; ECO setup +0.153 ns, hold +0.046 ns, cell area 770108 um2; figures recorded"
+24,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make release in the same clone: SIGNOFF PASS under the release bars on both revisions, 31 checks each"

@@ -15,3 +15,19 @@ sultana_mdu,setup_slack_ns,1.15277
 sultana_mdu,synth_cells,29974
 sultana_mdu,timed_endpoints,45942
 sultana_mdu,wire_length_um,3.15569e+06
+sultana_mdu_eco,bench_ctu_cycles,258
+sultana_mdu_eco,bench_lanes,16
+sultana_mdu_eco,bench_latency_cycles,95
+sultana_mdu_eco,cell_area_um2,770108
+sultana_mdu_eco,core_area_um2,3.82837e+06
+sultana_mdu_eco,ctu_cycles_over_plan,2
+sultana_mdu_eco,die_area_um2,3.91947e+06
+sultana_mdu_eco,excepted_endpoints,0
+sultana_mdu_eco,exceptions,4
+sultana_mdu_eco,hold_slack_ns,0.045808
+sultana_mdu_eco,period_ns,8.333
+sultana_mdu_eco,power_mw,131.228
+sultana_mdu_eco,setup_slack_ns,0.153138
+sultana_mdu_eco,synth_cells,29999
+sultana_mdu_eco,timed_endpoints,46086
+sultana_mdu_eco,wire_length_um,3.22919e+06
