@@ -128,6 +128,12 @@ ECO A needs 14 flops against the estimate of 7, because the written value and th
 both be held to take effect at the next walk start. ECO B needs 10 against the estimate of 8, for the registered
 pair bits.
 
+In the layout, ECO A adds 300 cells and moves 16 base cells, and ECO B adds 65 and moves one, against the limit of
+400 each (run 21, and the same in run 23). The requirements estimate about 50 and 80 gates. The largest part of
+ECO A, 67 ``a22oi`` gates with the ``and4`` and ``nand4`` gates that join them, builds the second count multiplexer of
+7 bits, which the base's synthesis did not keep as separate nets. The rest are the compare, copies of the stop
+decision and the next-node select, inverters on complemented base nets and the 14 flops.
+
 Verification
 ------------
 

@@ -94,12 +94,12 @@ workload of the testbench at the typical corner:
      - Drop on ``VDD``
      - Drop on ``VSS``
    * - base
-     - 14
+     - 23
      - 131.0 mW
      - 0.09% (1.11 mV)
      - 0.11% (1.35 mV)
    * - ECO
-     - 16
+     - 23
      - 131.2 mW
      - 0.09% (1.11 mV)
      - 0.11% (1.35 mV)

@@ -23,3 +23,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 22,views.rst,6_1_final,,,,,,,,"hand-off views of both revisions from the layouts of runs 17 and 21; every port of the Liberty views within 20 ps of the routed block but bgo_ready (55 ps at slow, its net lumped at the pin); make views-check passes at 60 ps; SPEF equal to sign-off's"
 23,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make signoff in a clean clone of 79e0acb: both revisions rebuilt, SIGNOFF PASS on both, every own check passes; ECO setup +0.153 ns, hold +0.046 ns, cell area 770108 um2; figures recorded"
 24,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make release in the same clone: SIGNOFF PASS under the release bars on both revisions, 31 checks each"
+25,drc_extra_rules.rst,6_1_final,,,,,0,770108,50.5,"DRC with the kit's extra rules on the ECO layout of runs 21 and 23: no marker, 29 minutes"
