@@ -179,7 +179,7 @@
          self.ctus.append(entry)
          return entry
  
-@@ -234,7 +253,8 @@
+@@ -245,7 +264,8 @@
          records = [record for entry in self.ctus for record in entry.records]
          table = []
          for entry in self.ctus:
@@ -189,7 +189,7 @@
              if entry.cut:
                  value |= (int(entry.stop_clock) << 10) | (int(entry.test_mode) << 11) | (entry.reset_beat << 16)
              table.append(value)
-@@ -473,8 +493,7 @@
+@@ -552,8 +572,7 @@
          if channel is road and x == 0:
              for name, value in plan[picture]:
                  scene.write(name, value)
@@ -199,7 +199,7 @@
              scene.word(raw_write_word(11 + picture, 0xFFFFFF))
              scene.word(0xF0000000 | (road.header(1, 0, picture).word() & 0x0FFFFFFF))
          elif channel is gate:
-@@ -590,6 +609,171 @@
+@@ -669,6 +688,171 @@
      return scene
  
  
@@ -371,7 +371,7 @@
  SCENES = {
      "traffic": traffic_scene,
      "bottom": bottom_scene,
-@@ -597,6 +781,7 @@
+@@ -676,6 +860,7 @@
      "registers": registers_scene,
      "reset": reset_scene,
      "restart": restart_scene,
@@ -400,7 +400,7 @@
    int seed = 1;
    real period_ns = 8.333;
    int source_rate = 100;                        // percent of beats offered without a gap
-@@ -112,6 +117,7 @@
+@@ -113,6 +118,7 @@
    int record_count [MAX_CTUS];
    bit cut [MAX_CTUS];
    bit drain [MAX_CTUS];
@@ -408,15 +408,15 @@
    int reset_beat [MAX_CTUS];
    bit stop_clock [MAX_CTUS];                    // reset with the clock stopped
    bit test_mode_after [MAX_CTUS];               // test_mode from that reset on
-@@ -137,6 +143,7 @@
+@@ -138,6 +144,7 @@
    int record_ctu = 0;
    int streams_done [MAX_CTUS];
    longint data_done_cycle [MAX_CTUS];
 +  longint records_done_cycle [MAX_CTUS];
    int worst_latency = 0;
    int beats_ahead [3] = '{0, 0, 0};            // beats taken while another stream was in an earlier CTU
-   int latency_ctus = 0;
-@@ -158,6 +165,8 @@
+   longint ctu_start [3] = '{0, 0, 0};           // edge that took the first beat of a stream's latest CTU
+@@ -160,6 +167,8 @@
    bit jump_pending = 1'b0;
    int cut_ctu = -1;
    bit first_command_pending = 1'b0;
@@ -425,7 +425,7 @@
    bit bgo_held = 1'b0;
    bit dec_held = 1'b0;
    logic [127:0] bgo_hold_data;
-@@ -179,7 +188,7 @@
+@@ -181,7 +190,7 @@
      fields = {fields, $sformatf(" modes %b%b%b%b%b refs %b%b", record[13], record[14], record[15], record[16],
                                  record[17], record[18], record[19])};
      fields = {fields, $sformatf(" summary %0d count %0d sad %0d", record[21:20], record[28:22], record[36:29])};
@@ -434,15 +434,15 @@
    endfunction
  
    function automatic string pixel_differences(logic [127:0] expected, logic [127:0] actual);
-@@ -207,6 +216,7 @@
+@@ -209,6 +218,7 @@
    // SETTINGS AND CASE FILES
    task automatic configure();
      void'($value$plusargs("test=%s", test));
 +    void'($value$plusargs("cases=%s", cases));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", period_ns));
-     case (test)
-@@ -257,6 +267,15 @@
+     void'($value$plusargs("ctu_interval=%d", ctu_interval));
+@@ -260,6 +270,15 @@
          dec_rate = 92;
          dec_gap = 5;
        end
@@ -458,7 +458,7 @@
        "scenes": begin
          scene = "scenes";
          source_rate = 95;
-@@ -273,7 +292,7 @@
+@@ -276,7 +295,7 @@
    endtask
  
    task automatic load_cases();
@@ -467,7 +467,7 @@
      int base = 0;
      $readmemh({folder, "info.hex"}, info);
      if ($isunknown(info[0]) || $isunknown(info[1]) || $isunknown(info[2])) begin
-@@ -298,12 +317,17 @@
+@@ -301,12 +320,17 @@
        record_base[ctu] = base;
        record_count[ctu] = int'(ctu_table[ctu][6:0]);
        drain[ctu] = ctu_table[ctu][8];
@@ -485,8 +485,8 @@
        base += record_count[ctu];
      end
      if ($isunknown(commands[command_count - 1]) || $isunknown(cur_beats[ctu_count * BEATS_PER_CTU - 1])
-@@ -348,6 +372,9 @@
-     if (drain[ctu] && !outputs_before(ctu)) begin
+@@ -355,6 +379,9 @@
+         && cycle + 1 < ctu_start[stream] + ctu_interval) begin
        return 1'b0;
      end
 +    if (fence[ctu] == FENCE_LAST_BEAT && index == (ctu + 1) * stream_beats(stream) - 1 && fenced_word(ctu)) begin
@@ -495,7 +495,7 @@
      if (bgi_ahead && stream != BGI && ctu < ctu_count / 2 && bgi_index < (ctu + 1) * BGI_BEATS) begin
        return 1'b0;
      end
-@@ -396,6 +423,52 @@
+@@ -403,6 +430,52 @@
      return 1'b1;
    endfunction
  
@@ -548,7 +548,7 @@
    function automatic bit all_done();
      return command_index == command_count && cur_index == ctu_count * BEATS_PER_CTU
          && prv_index == ctu_count * BEATS_PER_CTU && bgi_index == ctu_count * BGI_BEATS
-@@ -491,6 +564,7 @@
+@@ -507,6 +580,7 @@
                       expected, dec_data, record_text(expected), record_text(dec_data)));
      end
      if (expected[38]) begin
@@ -556,7 +556,7 @@
        if (streams_done[record_ctu] < 3) begin
          fail($sformatf("last record of CTU %0d before its last data beat", record_ctu));
        end else begin
-@@ -670,6 +744,7 @@
+@@ -692,6 +766,7 @@
      bit bgo_moved;
      bit dec_moved;
      bit command_edge;
@@ -564,7 +564,7 @@
  
      cycle++;
      if (!seeded) begin
-@@ -738,6 +813,7 @@
+@@ -760,6 +835,7 @@
            $display("INFO reset: first command word moved at edge %0d after rst_n rose", edges_since_release);
          end
        end
@@ -572,7 +572,7 @@
        if (cmd_moved) begin
          take_command();
        end
-@@ -756,18 +832,25 @@
+@@ -778,18 +854,25 @@
        if (dec_moved) begin
          take_record();
        end
@@ -600,7 +600,7 @@
          cmd_valid <= cmd_gap_left == 0;
          cmd_data <= commands[command_index];
        end else begin
-@@ -779,7 +862,7 @@
+@@ -801,7 +884,7 @@
          cur_gap_left--;
          cur_valid <= 1'b0;
        end else if (may_offer(CUR)) begin
@@ -609,7 +609,7 @@
          cur_valid <= cur_gap_left == 0;
          cur_data <= cur_beats[cur_index];
        end else begin
-@@ -791,7 +874,7 @@
+@@ -813,7 +896,7 @@
          prv_gap_left--;
          prv_valid <= 1'b0;
        end else if (may_offer(PRV)) begin
@@ -618,7 +618,7 @@
          prv_valid <= prv_gap_left == 0;
          prv_data <= prv_beats[prv_index];
        end else begin
-@@ -803,7 +886,7 @@
+@@ -825,7 +908,7 @@
          bgi_gap_left--;
          bgi_valid <= 1'b0;
        end else if (may_offer(BGI)) begin
@@ -627,7 +627,7 @@
          bgi_valid <= bgi_gap_left == 0;
          bgi_data <= bgi_beats[bgi_index];
        end else begin
-@@ -812,7 +895,12 @@
+@@ -834,7 +917,12 @@
      end
  
      // SINKS

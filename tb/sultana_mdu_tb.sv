@@ -2,7 +2,7 @@ module sultana_mdu_tb;
 
   import mdu_pkg::*;
 
-  localparam int MAX_CTUS = 40;
+  localparam int MAX_CTUS = 64;
   localparam int MAX_COMMANDS = 256;
   localparam int MAX_RECORDS = MAX_CTUS * NODES;
   localparam int BGI_BEATS = BEATS_PER_CTU + STATE_BEATS;
@@ -94,6 +94,7 @@ module sultana_mdu_tb;
   bit check_latency = 1'b0;
   bit measure_throughput = 1'b0;
   int long_stall_ctu = -1;
+  int ctu_interval = 0;                         // least cycles between CTU starts on each input stream
   bit clock_running = 1'b1;
 
   // CASE DATA
@@ -139,6 +140,7 @@ module sultana_mdu_tb;
   longint data_done_cycle [MAX_CTUS];
   int worst_latency = 0;
   int beats_ahead [3] = '{0, 0, 0};            // beats taken while another stream was in an earlier CTU
+  longint ctu_start [3] = '{0, 0, 0};           // edge that took the first beat of a stream's latest CTU
   int latency_ctus = 0;
 
   // HANDSHAKE STATE
@@ -209,6 +211,7 @@ module sultana_mdu_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ctu_interval=%d", ctu_interval));
     case (test)
       "workload": begin
         scene = "traffic";
@@ -348,6 +351,10 @@ module sultana_mdu_tb;
     if (drain[ctu] && !outputs_before(ctu)) begin
       return 1'b0;
     end
+    if (ctu_interval > 0 && ctu > 0 && index == ctu * stream_beats(stream)
+        && cycle + 1 < ctu_start[stream] + ctu_interval) begin
+      return 1'b0;
+    end
     if (bgi_ahead && stream != BGI && ctu < ctu_count / 2 && bgi_index < (ctu + 1) * BGI_BEATS) begin
       return 1'b0;
     end
@@ -425,6 +432,9 @@ module sultana_mdu_tb;
   function automatic void take_cur();
     int ctu = cur_index / BEATS_PER_CTU;
     check_lead(CUR);
+    if (cur_index % BEATS_PER_CTU == 0) begin
+      ctu_start[CUR] = cycle;
+    end
     if (cur_index % BEATS_PER_CTU == BEATS_PER_CTU - 1) begin
       data_beat_done(ctu);
     end
@@ -438,6 +448,9 @@ module sultana_mdu_tb;
 
   function automatic void take_prv();
     check_lead(PRV);
+    if (prv_index % BEATS_PER_CTU == 0) begin
+      ctu_start[PRV] = cycle;
+    end
     if (prv_index % BEATS_PER_CTU == BEATS_PER_CTU - 1) begin
       data_beat_done(prv_index / BEATS_PER_CTU);
     end
@@ -446,6 +459,9 @@ module sultana_mdu_tb;
 
   function automatic void take_bgi();
     check_lead(BGI);
+    if (bgi_index % BGI_BEATS == 0) begin
+      ctu_start[BGI] = cycle;
+    end
     if (bgi_index % BGI_BEATS == BGI_BEATS - 1) begin
       data_beat_done(bgi_index / BGI_BEATS);
     end
@@ -594,11 +610,17 @@ module sultana_mdu_tb;
         fail("workload too short to measure cycles per CTU");
       end else begin
         ctu_cycles = real'(data_done_cycle[ctu_count - 1] - data_done_cycle[1]) / real'(ctu_count - 2);
-        $display("FIGURE ctu_cycles %0.2f", ctu_cycles);
-        $display("FIGURE lanes %0d", LANES);
-        $display("FIGURE latency_cycles %0d", worst_latency);
-        if (ctu_cycles > CTU_CYCLES_BOUND) begin
-          fail($sformatf("%0.2f cycles per CTU, bound %0.0f", ctu_cycles, CTU_CYCLES_BOUND));
+        if (ctu_interval > 0) begin
+          // Paced sources set the interval, so the throughput bound is not judged and no figure is given
+          $display("INFO CTU interval %0.2f cycles with sources paced at %0d, latency %0d cycles, %0d lanes",
+                   ctu_cycles, ctu_interval, worst_latency, LANES);
+        end else begin
+          $display("FIGURE ctu_cycles %0.2f", ctu_cycles);
+          $display("FIGURE lanes %0d", LANES);
+          $display("FIGURE latency_cycles %0d", worst_latency);
+          if (ctu_cycles > CTU_CYCLES_BOUND) begin
+            fail($sformatf("%0.2f cycles per CTU, bound %0.0f", ctu_cycles, CTU_CYCLES_BOUND));
+          end
         end
       end
     end
@@ -843,9 +865,9 @@ module sultana_mdu_tb;
         if (idle_cycles > IDLE_CHECK_CYCLES) begin
           finish_run();
         end
-      end else if (cycle - progress_cycle > PROGRESS_LIMIT) begin
+      end else if (cycle - progress_cycle > PROGRESS_LIMIT + ctu_interval) begin
         fail({$sformatf("no transfer for %0d cycles: command %0d of %0d, beats cur %0d prv %0d bgi %0d,",
-                        PROGRESS_LIMIT, command_index, command_count, cur_index, prv_index, bgi_index),
+                        PROGRESS_LIMIT + ctu_interval, command_index, command_count, cur_index, prv_index, bgi_index),
               $sformatf(" bgo beat %0d, record %0d of %0d", bgo_index, record_index, record_total)});
         finish_run();
       end else if (errors >= ERROR_LIMIT) begin

@@ -5,7 +5,7 @@ import filecmp
 import shutil
 import sys
 import tempfile
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -227,6 +227,17 @@ class Scene:
             outcomes.append((result.records, result.bgo))
         return outcomes[0] != outcomes[1]
 
+    def misread(self, channel, x, y, picture, valid_rows):
+        """Whether the next CTU's records and new state both change when its header is read with valid_rows."""
+        header = channel.header(x, y, picture)
+        data = channel.data(x, y, picture)
+        results = []
+        for rows in (header.valid_rows, valid_rows):
+            trial = copy.deepcopy(self.model)
+            trial.command(replace(header, valid_rows=rows).word())
+            results.append(trial.run_ctu(*data))
+        return results[0].records != results[1].records and results[0].state != results[1].state
+
     # FILES
     def write_files(self, folder):
         folder = folder / self.name
@@ -323,6 +334,44 @@ def traffic_scene():
     return scene
 
 
+# Three bottom-row CTUs side by side and a whole CTU below the first. The first two have a foreground and an
+# uncovered block in every row of the picture. Their foreground on the right edge alternates between rows, even in
+# the first and odd in the second, so each such block alone decides a left-edge block of the next CTU. The third
+# CTU and the one below are quiet and only take what is handed over.
+def bottom_group(rng, number, valid_rows):
+    channel = Channel(rng, number, columns=3, rows=2, valid_rows_by_ctu={(1, x, 0): valid_rows for x in range(3)})
+    below = np.broadcast_to(np.arange(8)[:, None] >= valid_rows, (8, 8))
+    layouts = {0: (0, 3, 0), 1: (1, 4, 1)}     # right-edge parity, inner foreground column, uncovered column
+    for x in range(3):
+        classes = np.where(below, FOREGROUND, BACKGROUND)
+        counts = np.where(below, 2, 3)
+        if x in layouts:
+            parity, inner, uncovered = layouts[x]
+            for row in range(valid_rows):
+                column = 7 if row % 2 == parity else inner
+                channel.sprites.append(textured(rng, 8, 8, {1: (8 * row, 64 * x + 8 * column)}))
+                classes[row, uncovered] = FOREGROUND
+                counts[row, uncovered] = 1
+        channel.state[(x, 0)] = state_from_fields(classes, counts)
+    return channel
+
+
+def handed(number, x, y, row, columns, value):
+    """Change to the foreground map that a channel's CTU (x, y) left in the neighbor store."""
+    def adjust(model):
+        sequence, foreground = model.store.maps[(number, x, y)]
+        foreground = foreground.copy()
+        foreground[row, columns] = value
+        model.store.maps[(number, x, y)] = (sequence, foreground)
+    return adjust
+
+
+def misreads(rows_minus1):
+    """Values of rows_minus1 with one bit stuck at 0 or 1, where that changes it."""
+    values = {rows_minus1 & ~(1 << bit) for bit in range(3)} | {rows_minus1 | (1 << bit) for bit in range(3)}
+    return sorted(values - {rows_minus1})
+
+
 def bottom_scene():
     rng = np.random.default_rng(12)
     scene = Scene("bottom")
@@ -353,6 +402,36 @@ def bottom_scene():
     expect(count[("sill", 5)] == 9, f"bottom: quiet CTU with 6 rows gives {count[('sill', 5)]} records, not 9")
     expect(count[("sill", 6)] == 21, f"bottom: quiet CTU with 7 rows gives {count[('sill', 6)]} records, not 21")
     expect(count[("sill", 7)] == 1, f"bottom: quiet CTU of full height gives {count[('sill', 7)]} records, not 1")
+
+    # Busy CTUs of every height. A row of the picture taken as below, or a row below taken as in the picture,
+    # changes the records and the new state, and every row of the picture reaches the next CTU to the right. The
+    # static rule stops no CU here, so the classes alone shape the trees and each foreground block is a CU of its own.
+    for name in ("t_static0", "t_static1", "t_static2"):
+        scene.write(name, 0)
+    for rows_minus1 in range(8):
+        valid_rows = rows_minus1 + 1
+        group = bottom_group(rng, number=rows_minus1, valid_rows=valid_rows)
+        for x in range(3):
+            busy = x < 2
+            for misread in misreads(rows_minus1) if busy else ():
+                expect(scene.misread(group, x, 0, 1, misread + 1),
+                       f"bottom: CTU ({x}, 0) with {valid_rows} rows gives the same records or state when rows "
+                       f"minus one reads {misread}")
+            for row in range(x - 1, valid_rows, 2) if x > 0 else ():
+                expect(scene.differs(group, x, 0, 1, handed(group.number, x - 1, 0, row, 7, False)),
+                       f"bottom: row {row} of the right column of CTU ({x - 1}, 0) with {valid_rows} rows changes "
+                       f"nothing in the next CTU")
+            entry = scene.ctu(group, x, 0, 1)
+            for row in range(valid_rows) if busy else ():
+                expect({FOREGROUND, UNCOVERED} <= set(entry.result.classes[row]),
+                       f"bottom: row {row} of CTU ({x}, 0) with {valid_rows} rows lacks a foreground or an "
+                       f"uncovered block")
+
+        # The CTU below reads the bottom row of the first, which is background while it lies below the picture
+        bottom_row = np.full(8, valid_rows < 8)
+        expect(scene.differs(group, 0, 1, 1, handed(group.number, 0, 0, 7, slice(None), bottom_row)),
+               f"bottom: the bottom row of CTU (0, 0) with {valid_rows} rows changes nothing in the CTU below")
+        scene.ctu(group, 0, 1, 1)
 
     for entry in scene.ctus:
         if entry.header.valid_rows < 8:
