@@ -221,3 +221,24 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds
 
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/release
+
+# POWER AT THE APPLICATION'S RATE
+# Sign-off takes power from the sustained workload, whose CTUs run back to back, one every 258 cycles. This target
+# runs the same workload with the sources paced to the application's 588 cycles per CTU, through a configuration
+# in the output folder that adds only the workload's plusargs to each revision's own.
+APPLICATION_CTU_CYCLES := 588
+POWER_PACED_OUT := build/power_paced
+
+.PHONY: power-paced
+
+power-paced: $(FINAL).gds $(ECO_FINAL).gds
+	$(call paced_power,sultana_mdu,)
+	$(call paced_power,sultana_mdu_eco, +cases=$(ECO_SRC)/tests/cases)
+
+# $(1) configuration, $(2) further plusargs of its workload
+define paced_power
+@mkdir -p $(POWER_PACED_OUT)
+@printf 'include = "signoff/%s.toml"\nname = "%s"\n\n[power]\nworkload = "+test=workload +ctu_interval=%s%s"\n' \
+  $(1) $(1) $(APPLICATION_CTU_CYCLES) "$(2)" > $(POWER_PACED_OUT)/$(1).toml
+signoff run $(POWER_PACED_OUT)/$(1).toml -j $(THREADS) --only power --out $(POWER_PACED_OUT)/$(1)
+endef

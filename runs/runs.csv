@@ -24,3 +24,5 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 23,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make signoff in a clean clone of 79e0acb: both revisions rebuilt, SIGNOFF PASS on both, every own check passes; ECO setup +0.153 ns, hold +0.046 ns, cell area 770108 um2; figures recorded"
 24,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make release in the same clone: SIGNOFF PASS under the release bars on both revisions, 31 checks each"
 25,drc_extra_rules.rst,6_1_final,,,,,0,770108,50.5,"DRC with the kit's extra rules on the ECO layout of runs 21 and 23: no marker, 29 minutes"
+26,bottom_row_case.rst,,,,,,,,,"bench with busy bottom-row CTUs of every height: base 28 of 30 mutants, ECO 29 of 30, 20 of 20 control on both; 34 of 34 showable row-compare faults caught (26 before); mutant 13 equivalent (row 4's compare)"
+27,power_paced.rst,6_1_final,,,,,,,,"power with the workload paced to 588 cycles per CTU: base 65.60 mW, ECO 65.79 mW (131.03 and 131.23 at 258 cycles)"
