@@ -1,13 +1,16 @@
 # HAND-OFF VIEWS
-# Each revision gets its GDS, abstract, netlist, SPEF and Liberty at three corners, and SDC for both modes, from its
+# Each revision gets its GDS, abstract, netlist and SPEF, Liberty at three corners and SDC for both modes, from its
 # final database. The ECO revision's cell is still sultana_mdu.
 VIEWS_OUT := build/views
 VIEWS_CHECK_OUT := build/views_check
 VIEW_THREADS ?= 4
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
+# The func views keep the plain corner names, which the integration notes use.
+view_liberty = $(DESIGN_TOP)_$(if $(filter-out func,$(1)),$(1)_)$(2).lib
 VIEW_FILES := $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v \
-  $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).spef $(DESIGN_TOP)_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_liberty,$(mode),$(corner)))) \
   $(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode).sdc)
 
 TYP_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -29,8 +32,7 @@ views-base: $(FINAL).gds
 views-eco: $(ECO_FINAL).gds
 	$(call write_revision_views,sultana_mdu_eco,$(ECO_FINAL))
 
-# The extraction runs in OpenROAD, as sign-off's does, so that each SPEF is the one that sign-off reads.
-# The extraction runs in OpenROAD, which sign-off runs, so that the SPEF is the one that sign-off reads. The layout
+# The extraction runs in OpenROAD, as sign-off's does, so that each SPEF is the one that sign-off reads. The layout
 # tool's own extraction of the same DEF came out 1.4% higher in total capacitance, and up to several percent on a net.
 # $(1) revision, $(2) final database without its extension
 define write_revision_views
@@ -42,8 +44,9 @@ define write_revision_views
 @VIEW_STEP=parasitics VIEW_REVISION=$(1) VIEW_DIR=$(VIEWS_OUT)/$(1) VIEW_DEF=$(2).def VIEW_RULES=$(EXTRACTION_RULES) \
   VIEW_C_UNITS="$(VIEW_C_UNITS)" openroad -threads $(VIEW_THREADS) -no_splash -exit scripts/write_views.tcl \
   > $(VIEWS_OUT)/$(1)/logs/parasitics.log 2>&1 || { tail -20 $(VIEWS_OUT)/$(1)/logs/parasitics.log; exit 1; }
-$(foreach corner,$(VIEW_CORNERS),$(call write_view,$(1),$(2),timing,timing_$(corner),VIEW_CORNER=$(corner))
-)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(call write_view,$(1),$(2),timing,timing_$(mode)_$(corner),VIEW_MODE=$(mode) VIEW_CORNER=$(corner))
+))
 $(foreach mode,$(VIEW_MODES),$(call write_view,$(1),$(2),constraints,constraints_$(mode),VIEW_MODE=$(mode))
 )
 $(call write_view,$(1),$(2),abstract,abstract)
@@ -57,11 +60,11 @@ define write_view
 endef
 
 # BOUNDARY TIMING
-# Each Liberty view in a wrapper against the routed block, port by port at the slow and the fast corner, then the
-# abstract's pins and blockages and the SDC as the chip reads it. Nothing is rebuilt, and views older than their
-# database fail. The block is timed in OpenROAD and the view in OpenSTA, the timer of sign-off. The router's timer
-# takes the early arrival of a reference pin for an output's setup check where sign-off takes the late one, and so
-# differs from sign-off by up to 0.1 ns at the ports.
+# Each Liberty view in a wrapper against the routed block in the same mode, port by port at the slow and the fast
+# corner, then the abstract's pins and blockages and the SDC as the chip reads it. Nothing is rebuilt, and views older
+# than their database fail. The block is timed in OpenROAD and the view in OpenSTA, the timer of sign-off. The
+# router's timer takes the early arrival of a reference pin for an output's setup check where sign-off takes the late
+# one, and so differs from sign-off by up to 0.1 ns at the ports.
 # A port passes within 60 ps and is named beyond 20 ps. The view holds an input's net as one capacitance at the pin,
 # which slows the driving cell of a long net, by 55 ps on bgo_ready at the slow corner.
 VIEW_TOLERANCE_PS := 60
@@ -72,14 +75,14 @@ views-check:
 	$(call check_revision_views,sultana_mdu,$(FINAL))
 	$(call check_revision_views,sultana_mdu_eco,$(ECO_FINAL))
 
-# $(1) revision, $(2) final database without its extension, $(3) corner
+# $(1) revision, $(2) final database without its extension, $(3) mode, $(4) corner
 define time_boundary
-@VIEW_STEP=block VIEW_CORNER=$(3) VIEW_DIR=$(VIEWS_OUT)/$(1) CHECK_DIR=$(VIEWS_CHECK_OUT)/$(1) VIEW_DEF=$(2).def \
-  openroad -threads $(VIEW_THREADS) -no_splash -exit scripts/boundary_timing.tcl \
-  > $(VIEWS_CHECK_OUT)/$(1)/block_$(3).log 2>&1 || { tail -20 $(VIEWS_CHECK_OUT)/$(1)/block_$(3).log; exit 1; }
-@VIEW_STEP=view VIEW_CORNER=$(3) VIEW_DIR=$(VIEWS_OUT)/$(1) CHECK_DIR=$(VIEWS_CHECK_OUT)/$(1) \
+@VIEW_STEP=block VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_DIR=$(VIEWS_OUT)/$(1) CHECK_DIR=$(VIEWS_CHECK_OUT)/$(1) \
+  VIEW_DEF=$(2).def openroad -threads $(VIEW_THREADS) -no_splash -exit scripts/boundary_timing.tcl \
+  > $(VIEWS_CHECK_OUT)/$(1)/block_$(3)_$(4).log 2>&1 || { tail -20 $(VIEWS_CHECK_OUT)/$(1)/block_$(3)_$(4).log; exit 1; }
+@VIEW_STEP=view VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_DIR=$(VIEWS_OUT)/$(1) CHECK_DIR=$(VIEWS_CHECK_OUT)/$(1) \
   sta -threads $(VIEW_THREADS) -no_splash -exit scripts/boundary_timing.tcl \
-  > $(VIEWS_CHECK_OUT)/$(1)/view_$(3).log 2>&1 || { tail -20 $(VIEWS_CHECK_OUT)/$(1)/view_$(3).log; exit 1; }
+  > $(VIEWS_CHECK_OUT)/$(1)/view_$(3)_$(4).log 2>&1 || { tail -20 $(VIEWS_CHECK_OUT)/$(1)/view_$(3)_$(4).log; exit 1; }
 endef
 
 # $(1) revision, $(2) final database without its extension
@@ -90,12 +93,12 @@ define check_revision_views
   || { echo "views-check: views of $(1) missing, run make views"; exit 1; }
 @sha256sum --check --quiet $(VIEWS_OUT)/$(1)/source.sha256 \
   || { echo "views-check: the views of $(1) are older than its database, run make views"; exit 1; }
-$(foreach corner,$(VIEW_CHECK_CORNERS),$(call time_boundary,$(1),$(2),$(corner))
-)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call time_boundary,$(1),$(2),$(mode),$(corner))
+))
 @python3 scripts/check_views.py --label $(1) --tolerance-ps $(VIEW_TOLERANCE_PS) --fine-ps $(VIEW_FINE_PS) \
   --lef $(VIEWS_OUT)/$(1)/$(DESIGN_TOP).lef \
   --sdc $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/$(1)/$(DESIGN_TOP)_$(mode).sdc) \
-  $(foreach corner,$(VIEW_CHECK_CORNERS),\
-    --ports $(VIEWS_CHECK_OUT)/$(1)/block_$(corner).tsv $(VIEWS_CHECK_OUT)/$(1)/view_$(corner).tsv) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+    --ports $(VIEWS_CHECK_OUT)/$(1)/block_$(mode)_$(corner).tsv $(VIEWS_CHECK_OUT)/$(1)/view_$(mode)_$(corner).tsv)) \
   | tee $(VIEWS_CHECK_OUT)/$(1)/check.log; exit $${PIPESTATUS[0]}
 endef

@@ -1,4 +1,5 @@
 set top $::env(DESIGN_TOP)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set out $::env(CHECK_DIR)
@@ -42,7 +43,7 @@ proc write_port_slacks {channel} {
 switch $::env(VIEW_STEP) {
   block {
     # BLOCK
-    # The routed block as sign-off times it, at one corner with that corner's SPEF of the views.
+    # The routed block as sign-off times it, in one mode at one corner with that corner's SPEF of the views.
     foreach file $::env([string toupper $corner]_LIB_FILES) {
       read_liberty $file
     }
@@ -53,14 +54,14 @@ switch $::env(VIEW_STEP) {
     set spef $views/${top}_$corner.spef
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_sdc constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     read_spef $spef
     timing_checks
     require_parasitics
 
     set reference [lindex [at_mean_arrival clk] 3]
-    set channel [open $out/block_$corner.tsv w]
+    set channel [open $out/block_${mode}_$corner.tsv w]
     puts $channel [join [list reference [get_full_name $reference] \
       [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]] \t]
     write_port_slacks $channel
@@ -72,7 +73,8 @@ switch $::env(VIEW_STEP) {
     # The Liberty view alone as one cell in a wrapper, with the standard cells only for the ports' driving cell.
     set libraries $::env([string toupper $corner]_LIB_FILES)
     read_liberty [lindex $libraries [lsearch -glob $libraries *sg13g2_stdcell_*]]
-    read_liberty $views/${top}_$corner.lib
+    set suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    read_liberty $views/${top}_$suffix.lib
 
     set widths [dict create]
     set directions [dict create]
@@ -87,7 +89,7 @@ switch $::env(VIEW_STEP) {
         dict set widths $name $width
       }
     }
-    set wrapper $out/boundary_$corner.v
+    set wrapper $out/boundary_${mode}_$corner.v
     set channel [open $wrapper w]
     puts $channel "module boundary ([join [dict keys $widths] {, }]);"
     dict for {name width} $widths {
@@ -104,16 +106,16 @@ switch $::env(VIEW_STEP) {
     # The budgets of the block's own SDC count from its reference register, which the view does not hold. They are
     # moved by that register's clock arrival in the block, late for maximums and early for minimums, as sign-off's
     # timer takes a reference pin.
-    set channel [open $out/block_$corner.tsv]
+    set channel [open $out/block_${mode}_$corner.tsv]
     set reference [split [gets $channel] \t]
     close $channel
     if {[lindex $reference 0] ne "reference"} {
-      error "$out/block_$corner.tsv does not begin with the reference register"
+      error "$out/block_${mode}_$corner.tsv does not begin with the reference register"
     }
     lassign [lrange $reference 2 3] late early
     set pattern {^set_(input|output)_delay ([-0-9.e]+) (.*) -reference_pin \[get_pins \{[^\}]*\}\] (.*)$}
     set skipped 0
-    set channel [open $views/${top}_func.sdc]
+    set channel [open $views/${top}_$mode.sdc]
     foreach line [split [read $channel] \n] {
       if {$line eq "" || [string index $line 0] eq "#" || [string match current_design* $line]} continue
       if {[regexp $pattern $line -> kind delay before after]} {
@@ -131,7 +133,7 @@ switch $::env(VIEW_STEP) {
     puts "constraints on inner pins left out: $skipped"
     timing_checks
 
-    set channel [open $out/view_$corner.tsv w]
+    set channel [open $out/view_${mode}_$corner.tsv w]
     write_port_slacks $channel
     close $channel
   }

@@ -175,6 +175,12 @@ def check_ports(block_path, view_path, tolerance_ps, fine_ps, label):
                               f"off by {difference:+.1f} ps")
     if not differences:
         faults.append(f"{label}: no port is timed on both sides")
+    timed = {}
+    for name in sorted(set(block) & set(view)):
+        if any(value != "INF" for value in view[name][1:]):
+            timed[bus_of(name)] = timed.get(bus_of(name), 0) + 1
+    groups = [f"{bus}[{count}]" if count > 1 else bus for bus, count in timed.items()]
+    print(f"TIMED {label}: {sum(timed.values())} of {len(view)} ports, {' '.join(groups) or 'none'}")
     for direction in ("input", "output"):
         for check in ("setup", "hold"):
             found = [entry for entry in differences if entry[3] == direction and entry[4] == check]
@@ -207,9 +213,9 @@ def main():
         for path in arguments.sdc:
             faults += check_sdc(path)
         for block_path, view_path in arguments.ports:
-            corner = os.path.splitext(os.path.basename(view_path))[0].replace("view_", "")
+            scene = os.path.splitext(os.path.basename(view_path))[0].replace("view_", "").replace("_", " ")
             faults += check_ports(block_path, view_path, arguments.tolerance_ps, arguments.fine_ps,
-                                  f"{arguments.label} {corner}".strip())
+                                  f"{arguments.label} {scene}".strip())
     except (OSError, ValueError, AttributeError) as error:
         faults.append(str(error))
     for fault in faults[:40]:

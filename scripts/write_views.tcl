@@ -62,16 +62,18 @@ switch $::env(VIEW_STEP) {
 
   timing {
     # LIBERTY
-    # Each corner is written in a session of its own. With several corners loaded, the fast view would take the slow
-    # clock-to-output and hide hold misses. The clock port is left undriven, as its driver's delay would count into
-    # every arc.
+    # Each corner of each mode is written in a session of its own. With several corners loaded, the fast view would
+    # take the slow clock-to-output and hide hold misses. func.sdc leaves the clock port undriven here, as its
+    # driver's delay could count into every arc. shift.sdc drives it, which makes no difference here: the router's
+    # model writer leaves the clock port's driver out, and views written with it driven came out byte for byte the same.
     set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
     foreach file $::env([string toupper $corner]_LIB_FILES) {
       read_liberty $file
     }
     read_layout [dict create $corner [spef $corner]]
     set ::views_clock_undriven 1
-    read_mode func [dict create $corner [spef $corner]]
+    read_mode $mode [dict create $corner [spef $corner]]
 
     # Inputs of a gate that carry one signal must be timed one by one, as sign-off's timer does. The tool include
     # passes the timer's own setting for that.
@@ -80,7 +82,8 @@ switch $::env(VIEW_STEP) {
     }
     report_worst_slack -max
     report_worst_slack -min
-    write_timing_model -library_name ${revision}_$corner -cell_name $top $views/${top}_$corner.lib
+    set suffix [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+    write_timing_model -library_name ${revision}_$suffix -cell_name $top $views/${top}_$suffix.lib
   }
 
   constraints {
