@@ -242,3 +242,20 @@ define paced_power
   $(1) $(1) $(APPLICATION_CTU_CYCLES) "$(2)" > $(POWER_PACED_OUT)/$(1).toml
 signoff run $(POWER_PACED_OUT)/$(1).toml -j $(THREADS) --only power --out $(POWER_PACED_OUT)/$(1)
 endef
+
+# DENSITY
+# The block carries no fill, which is the chip's, so the kit's density rules are run for information and not judged.
+DENSITY_OUT := build/density
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: density
+
+density: $(FINAL).gds
+	@rm -rf $(DENSITY_OUT) && mkdir -p $(DENSITY_OUT)
+	python3 scripts/layer_density.py $(FINAL).gds --top $(DESIGN_TOP) > $(DENSITY_OUT)/layers.tsv
+	@cat $(DENSITY_OUT)/layers.tsv
+	-python3 $(DENSITY_DECK) --path=$(abspath $(FINAL).gds) --topcell=$(DESIGN_TOP) --density_only \
+	  --density_thr=$(THREADS) --run_dir=$(abspath $(DENSITY_OUT))/deck > $(DENSITY_OUT)/deck.log 2>&1
+	@grep "Completed running Density checks" $(DENSITY_OUT)/deck.log > /dev/null \
+	  || { echo "density: the deck did not finish, see $(DENSITY_OUT)/deck.log"; exit 1; }
+	@grep -E "Violated rules|passed" $(DENSITY_OUT)/deck.log || true

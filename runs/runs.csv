@@ -26,3 +26,5 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 25,drc_extra_rules.rst,6_1_final,,,,,0,770108,50.5,"DRC with the kit's extra rules on the ECO layout of runs 21 and 23: no marker, 29 minutes"
 26,bottom_row_case.rst,,,,,,,,,"bench with busy bottom-row CTUs of every height: base 28 of 30 mutants, ECO 29 of 30, 20 of 20 control on both; 34 of 34 showable row-compare faults caught (26 before); mutant 13 equivalent (row 4's compare)"
 27,power_paced.rst,6_1_final,,,,,,,,"power with the workload paced to 588 cycles per CTU: base 65.60 mW, ECO 65.79 mW (131.03 and 131.23 at 258 cycles)"
+28,density.rst,6_1_final,,,,,,765626,50.4,"the kit's density rules on the base GDS, for information: every minimum density fails (Activ 32.3% to TopMetal2 0%), no maximum; fill is the chip's"
+29,views.rst,6_1_final,,,,,,,,"Liberty views of mode shift for both revisions at three corners; every shift port within 20 ps of the routed block but bgo_ready (55 ps at slow); make views-check passes at 60 ps in both modes"

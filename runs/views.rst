@@ -95,6 +95,70 @@ An earlier ECO layout, replaced during this work, gave a view 134 ps below the b
 ``cmd_data[30]`` at the slow corner, on the path to the new ``T_ECO`` register. The check failed on it. We did not
 find the cause, and the layout of run 21 shows no such port.
 
+Scan shift views
+----------------
+
+Run 29 added Liberty views of mode ``shift`` for both revisions at all three corners, from the same databases and
+SPEF as the ``func`` views, each written in a session of its own with the block's shift constraints
+(``sultana_mdu_shift_slow.lib``, ``_typ`` and ``_fast``). The ``func`` views keep their names and came out as in
+run 22 but for the library name line. ``make views`` takes about 40 seconds for each revision, and
+``make views-check`` about 100, since it now times both modes at the slow and the fast corner.
+
+Each shift view is timed in the wrapper with ``sultana_mdu_shift.sdc``, against the block timed with its own shift
+constraints, at the same tolerance. The block's shift output slacks equal those of sign-off runs 17 and 21 to
+0.002 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - Inputs, setup
+     - Inputs, hold
+     - Outputs, setup
+     - Outputs, hold
+     - Beyond 20 ps
+   * - base, slow
+     - -55.0 ps (``bgo_ready``)
+     - +50.0 ps (``bgo_ready``)
+     - -11.5 ps (``bgo_data[100]``)
+     - +5.7 ps (``bgo_data[101]``)
+     - ``bgo_ready``
+   * - base, fast
+     - -29.8 ps (``bgo_ready``)
+     - +23.8 ps (``bgo_ready``)
+     - -6.2 ps (``bgo_valid``)
+     - +4.5 ps (``bgo_data[109]``)
+     - ``bgo_ready``
+   * - ECO, slow
+     - -55.0 ps (``bgo_ready``)
+     - +50.0 ps (``bgo_ready``)
+     - -11.5 ps (``bgo_data[100]``)
+     - +5.7 ps (``bgo_data[101]``)
+     - ``bgo_ready``
+   * - ECO, fast
+     - -29.8 ps (``bgo_ready``)
+     - +23.8 ps (``bgo_ready``)
+     - -6.2 ps (``bgo_valid``)
+     - +4.5 ps (``bgo_data[109]``)
+     - ``bgo_ready``
+
+.. code-block:: text
+
+   PORTS sultana_mdu shift slow input setup: 431 ports, worst -55.0 ps at bgo_ready (block 20.209 ns, view 20.154 ns), 1 over 20 ps bgo_ready
+   VIEWS CHECK PASS sultana_mdu
+   VIEWS CHECK PASS sultana_mdu_eco
+
+The two modes' views carry the same arcs but one, and their port figures agree within 0.3 ps. The scan flops' data
+checks in the kit's Liberty do not depend on the scan enable, and the outputs change as the chains shift, so every
+functional port keeps its arcs in shift. ``scan_in`` has setup and hold and ``scan_out`` clock to output. The arc
+that differs is the release of ``rst_n``: in shift ``test_mode`` bypasses the synchronizer, and the arc is 5.42 ns
+longer at the slow corner and 2.17 ns at the fast one. ``scan_en`` and ``test_mode`` are constant in both modes and
+have no arcs, so no view, and no mode of sign-off, times the transitions of ``scan_en``.
+
+``func.sdc`` leaves the clock port undriven while the views are written, and ``shift.sdc`` does not. Views written
+with the clock port driven and undriven came out byte for byte the same, because the router's model writer leaves
+that driver out.
+
 Bad inputs
 ----------
 
@@ -107,6 +171,12 @@ Each part of the check was run once on a bad input and failed.
      - Result
    * - the fast Liberty view written with the slow SPEF, in a copy of the base's views
      - 520 of 1,226 fast comparisons beyond 60 ps, worst -207 ps at ``bgo_data[25]`` setup
+   * - the slow shift view replaced by the ``func`` view, in a copy of the base's views (run 29)
+     - fails at ``rst_n`` setup alone, the only port at which the modes differ: view 21.793 ns, block 16.366 ns
+   * - the fast shift view written with the slow SPEF (run 29)
+     - 520 of 1,226 fast comparisons beyond 60 ps, worst -207.2 ps at ``bgo_data[25]`` setup
+   * - ``sultana_mdu_shift_typ.lib`` removed (run 29)
+     - fails before any timing, on the missing view
    * - the abstract with its supply pins moved to TopMetal2
      - fails on the supply layer, the blockages and the use of TopMetal2
    * - the abstract with ``prv_valid`` and ``bgi_data[0]`` swapped
@@ -158,7 +228,8 @@ spare inputs.
 Not checked
 -----------
 
-- The views of mode ``shift`` and the typical views were not timed against the block.
+- The typical views of both modes were not timed against the block. No view carries the transitions of
+  ``scan_en``.
 - No chip-level router has read the abstract, and no simulation ran on the view netlist.
 - The GDS is the flow's own merge, copied. The SRAMs are in it as the kit's layouts and were not checked inside.
 - Every timing figure with an SRAM on its path rests on the kit's Liberty of the SRAMs.
