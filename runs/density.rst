@@ -57,7 +57,7 @@ are:
      - 
 
 Fill belongs to the chip. The density rules judge the whole die and windows of 800 um, which the chip's own wiring
-and its neighbours' fill also change, and TopMetal2 over the block is the chip's. The chip must run the kit's fill
+and its neighbors' fill also change, and TopMetal2 over the block is the chip's. The chip must run the kit's fill
 for Activ, GatPoly and Metal1 to TopMetal2 over the flattened layout, the block's area included, run the kit's
 density rules there, and time the block with the fill in its extraction. The block's slacks do not include the fill's
 capacitance. The ECO revision's worst setup path keeps 0.153 ns at the slow corner, which is the margin that the
