@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 the plan. A second reading of the plan and the requirements found four more cases (13 to 16). The table gives each failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. The bench runs are named by their
 plusargs. Cases 17 to 20 were found while the ECO revision was closed, and cases 21 to 23 by a review of the ECO's plan
-given only the requirements, the specification and the plan.
+given only the requirements, the specification and the plan. Cases 24 to 31 were found after release 1.0, by a whole
+sign-off run on another machine and by reading the README against the runs.
 
 .. list-table::
    :header-rows: 1
@@ -155,4 +156,54 @@ given only the requirements, the specification and the plan.
      - minor
      - A write accepted no later than that CTU's last data beat reaches it.
      - the specification only; no run writes ``T_ECO`` before the first CTU after a reset
-
+   * - 24
+     - The compare that decides whether block row 1, 2, 3 or 5 lies below the picture reads one bit of
+       ``rows_minus1`` stuck (``rows_minus1`` of 2 read as 0, of 3 as 1, of 6 as 4). ``test=bottom_row`` missed 8 of
+       the 34 such faults that an input can show, since its busy bottom-row CTUs had 7 rows or 1 row.
+     - minor
+     - Busy bottom-row CTUs of every height, with a foreground and an uncovered block in every row of the picture, a
+       neighbor to the right and a CTU below. The fault that sign-off drew (row 4, bit 1 at 0) changes no output.
+     - ``test=bottom_row``, run 26: 34 of 34 faults in altered RTL copies fail it
+   * - 25
+     - The mutant figures were given as constants, but mutant 13's proof takes 8 s of CPU time here against a limit
+       of 20 s, so on a slower machine it can stay a survivor and each revision catches one mutant fewer.
+     - minor
+     - The figures are given by run, and the record gives the cause.
+     - run 26
+   * - 26
+     - The README gave 28,380 cells counted by sign-off for the ECO revision, where sign-off's size check read 28,252.
+     - minor
+     - The figure is taken from the report of run 23.
+     - runs 23 and 30
+   * - 27
+     - The README named a tag for release 1.0 that main does not carry.
+     - minor
+     - The release is named by its commit, 5ddb8bc.
+     - the README
+   * - 28
+     - Power of 131 mW was given without its rate. The workload runs CTUs back to back, 2.3 times the application's
+       rate.
+     - minor
+     - The bench paces CTUs with ``+ctu_interval``. At 588 cycles per CTU the base takes 65.6 mW and the ECO
+       revision 65.8 mW.
+     - ``make power-paced``, run 27
+   * - 29
+     - The base flow reads its extraction at 1.0 at both corners where sign-off reads 1.12 at slow and 0.88 at fast,
+       as case 19 found for the ECO.
+     - minor
+     - None for the released base, which passes with 1.15 ns of setup slack. The ECO script reads sign-off's corners,
+       and any later layout must.
+     - sign-off, runs 23 and 30
+   * - 30
+     - The kit's density rules were not run, and the block carries no fill.
+     - minor
+     - Run once: every minimum density rule fails, no maximum. Fill is the chip's, which must fill the block's area,
+       run the density rules and time the block with the fill.
+     - ``make density``, run 28
+   * - 31
+     - The Liberty views cover mode ``func`` only, so the chip has no view of the scan ports' timing in shift.
+     - minor
+     - Liberty views of mode ``shift`` at the three corners, each written in a session of its own and timed at the
+       boundary as the ``func`` views are. The transitions of ``scan_en``, which neither mode times, are left to the
+       chip's flat timing.
+     - ``make views-check``, run 29

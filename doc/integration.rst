@@ -9,7 +9,8 @@ behaviour are specified in the interface note.
 
 The figures below name the run that made them, by its number in the run table. Runs 17 and 21 are the whole sign-off
 runs of the base and the ECO revision, on the layouts from which the views are written. Run 22 wrote the hand-off
-views of both revisions, timed their ports and measured the clock tree with sign-off's parasitics.
+views of both revisions, timed their ports and measured the clock tree with sign-off's parasitics, and run 29 added
+and timed the views of mode ``shift``.
 
 Outline and pins
 ----------------
@@ -83,7 +84,8 @@ The supply pins are the block's TopMetal1 straps, which run the full height of t
 
 The straps of the two nets alternate 37.8 um apart. The chip feeds every strap from TopMetal2 with vias along its
 length. The block's own static drop is measured with ideal supplies at these pins, at the power of the sustained
-workload of the testbench at the typical corner:
+workload of the testbench at the typical corner. That workload delivers CTUs back to back, one every 258 cycles,
+which is 2.3 times the application's rate of one every 588 cycles, so its power lies above the application's:
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +106,11 @@ workload of the testbench at the typical corner:
      - 0.09% (1.11 mV)
      - 0.11% (1.35 mV)
 
-The power and the drop are estimates, because about half of the power is the SRAMs', which comes from their Liberty
-alone.
+Paced to the application's rate, the same workload takes 65.6 mW on the base and 65.8 mW on the ECO revision
+(run 27). The clock network takes about 12 mW at either rate. The drop was not measured at the lower power.
+
+The power and the drop are estimates, because about half of the power at the sustained rate is the SRAMs', which
+comes from their Liberty alone.
 
 The requirement of 3% per rail covers the whole path from the chip's supply to the cells, and the drops of the two
 levels add. We give the block 0.5% (6 mV at 1.2 V), which leaves room for other workloads, and the chip 2.5% (30 mV)
@@ -345,6 +350,9 @@ Views
    * - timing
      - ``sultana_mdu_slow.lib``, ``_typ``, ``_fast``
      - one Liberty cell per corner, mode ``func``, each written in a session with only its own corner loaded
+   * - timing, scan shift
+     - ``sultana_mdu_shift_slow.lib``, ``_typ``, ``_fast``
+     - the same for mode ``shift``
    * - constraints
      - ``sultana_mdu_func.sdc``, ``sultana_mdu_shift.sdc``
      - the block's constraints as the timer holds them after reading, with the reference register as a pin name
@@ -352,12 +360,21 @@ Views
 The SDC files need no helper. The block's own constraints source sign-off's ``sdc.tcl`` to find the reference
 register, and the written files hold its result instead. Their driving cells name no library, so each corner takes
 its own. Read with the netlist and the slow SPEF in a plain OpenSTA session, they give sign-off's worst slacks (run
-17). The Liberty views are written with the clock port undriven, and are for mode ``func``. Scan shift at the chip
-is timed flat, with the netlist, the SPEF and ``sultana_mdu_shift.sdc``.
+17). The Liberty views are written with the clock port undriven. The chip times scan shift with the shift views and
+``sultana_mdu_shift.sdc``, or flat with the netlist and the SPEF.
+
+In shift the views carry the same arcs as in ``func``, since the scan flops' data checks do not depend on the scan
+enable and the outputs change as the chains shift. ``scan_in`` has setup and hold to ``clk`` and ``scan_out`` a
+clock to output arc. The release of ``rst_n`` is longer, since ``test_mode`` bypasses the synchronizer. Every shift
+setup slack at the slow corner is 16.3 ns or more, the least at ``rst_n``. ``scan_en`` and ``test_mode`` are held
+constant in both modes, so neither the views nor sign-off time the transitions of ``scan_en`` into the scan flops
+and clock gates. The chip must time them flat, with the netlist, the SPEF and ``sultana_mdu_func.sdc`` without its
+case analysis on ``scan_en``. ``test_mode`` is held by case analysis in every mode and must change only while
+``clk`` is stopped.
 
 ``make views-check`` checks the views of both revisions without rebuilding them, and fails on views older than their
-database. It times each Liberty view in a wrapper against the routed block at the slow and the fast corner, port by
-port, and fails a port whose slack differs by more than 60 ps. It then checks the abstract's pins and blockages and
+database. It times each Liberty view of both modes in a wrapper against the routed block, with that mode's
+constraints, at the slow and the fast corner, port by port, and fails a port whose slack differs by more than 60 ps. It then checks the abstract's pins and blockages and
 that the SDC files need no helper.
 
 ECO revision
@@ -373,12 +390,55 @@ The ECO revision keeps the base's outline, pins, grid and clock tree. Firmware s
 - Firmware that leaves address 10 alone sees the base's records, apart from bit 39. At the reset value the new split
   applies only to a CU whose count has saturated at 127.
 
+Fill and density
+----------------
+
+The block carries filler cells but no metal or active fill, and fill belongs to the chip. The kit's density rules
+judge the whole die and windows of 800 um, which the chip's own wiring shares, and TopMetal2 over the block is the
+chip's. As delivered, the block's global densities lie below every minimum of the kit (run 28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Activ
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+   * - global density
+     - 32.3%
+     - 25.1%
+     - 14.3%
+     - 17.3%
+     - 18.1%
+     - 13.4%
+     - 5.8%
+     - 0%
+   * - minimum
+     - 35%
+     - 35%
+     - 35%
+     - 35%
+     - 35%
+     - 35%
+     - 25%
+     - 25%
+
+The chip must fill the block's area with the rest of the die (Activ, GatPoly and Metal1 to TopMetal2) on the
+flattened layout, run the density rules there, and time the block with the fill in its extraction. The block's
+slacks do not include the fill's capacitance. The ECO revision's worst setup path keeps 0.153 ns at the slow corner,
+which is all the margin that fill may use there.
+
 Estimates and what was not checked
 ----------------------------------
 
 - The SRAMs are taken from the kit's Liberty and abstract only. Every timing figure with an SRAM on its path, the
   power (about half of it in the SRAMs) and the drop that follows from it are estimates, and DRC and LVS take the
   SRAMs as black boxes.
-- The port figures are for mode ``func``. Shift was timed at sign-off but not through the views, and the typical
-  views were written but not timed against the block.
+- The views of both modes were timed against the block at the slow and the fast corner (run 29). The typical views
+  were written but not timed against the block. The transitions of ``scan_en`` are timed in no mode.
 - No chip-level router has read the abstract, and no simulation has run on the view netlist.

@@ -22,8 +22,8 @@ row, and a mutant changes one of them. The mutated netlist of the sign-off run (
    assign _2593_ = _2389_[1] & ~(_2746_[13]);
 
 It is the comparator of block row 4. ``4 > m`` holds exactly when bit 2 of ``m`` is 0, whatever bits 1 and 0 are, so
-bit 1 stuck at 0 changes no output for any input. Sign-off's own proof finds the same: in runs 23 and 24 and in run 26
-the mutant is marked ``equivalent`` and redrawn. Its bench binary with ``+signoff_mutant=13`` passes the new
+bit 1 stuck at 0 changes no output for any input. Sign-off's own proof finds the same: in runs 23, 24, 26 and 30 the
+mutant is marked ``equivalent`` and redrawn. Its bench binary with ``+signoff_mutant=13`` passes the new
 ``test=bottom_row`` on both revisions, as it must. The mutant stays listed as one that no input can show.
 
 The missing case
@@ -145,6 +145,10 @@ The figures therefore depend on the machine by one mutant in each revision. Both
      - 28 of 30, mutant 13 equivalent
      - 29 of 30, mutant 13 equivalent
    * - 26
+     - this one, 8 threads
+     - 28 of 30, mutant 13 equivalent
+     - 29 of 30, mutant 13 equivalent
+   * - 30
      - this one, 8 threads
      - 28 of 30, mutant 13 equivalent
      - 29 of 30, mutant 13 equivalent

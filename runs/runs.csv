@@ -28,3 +28,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 27,power_paced.rst,6_1_final,,,,,,,,"power with the workload paced to 588 cycles per CTU: base 65.60 mW, ECO 65.79 mW (131.03 and 131.23 at 258 cycles)"
 28,density.rst,6_1_final,,,,,,765626,50.4,"the kit's density rules on the base GDS, for information: every minimum density fails (Activ 32.3% to TopMetal2 0%), no maximum; fill is the chip's"
 29,views.rst,6_1_final,,,,,,,,"Liberty views of mode shift for both revisions at three corners; every shift port within 20 ps of the routed block but bgo_ready (55 ps at slow); make views-check passes at 60 ps in both modes"
+30,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make signoff in a clean clone of 8d744a0 (new bottom-row cases, pacing, shift views): both revisions rebuilt, SIGNOFF PASS on both, every own check passes; figures as run 23"
