@@ -5,7 +5,7 @@ Run 28 in the table. The sign-off configuration leaves the kit's density rules o
 active fill, only filler cells. We ran the kit's density rules once on the base GDS of runs 17 and 23 to see what the
 chip receives. ``make density`` runs the kit's deck with ``--density_only`` and measures each drawing layer's global
 density with KLayout (``scripts/layer_density.py``), as the merged area of the layer over the die area. It took
-11 minutes.
+11 minutes, with the files of commit 03b7692.
 
 .. code-block:: text
 

@@ -15,7 +15,8 @@ until N cycles after the previous CTU's first beat on the same stream. With 588 
 and checks every record and background beat as the unpaced run does. ``make power-paced`` runs the sign-off
 command's power check on each revision's final layout with that workload, from a configuration in
 ``build/power_paced/`` that includes the revision's own and sets only the workload's plusargs. It took 4 minutes for
-both, on the layouts of runs 17 and 21 at commit a66a0d9.
+both, on the layouts of runs 17 and 21, with the bench of commit a66a0d9 and the target as commit dd6d681
+holds it.
 
 .. code-block:: text
 

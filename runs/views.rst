@@ -98,8 +98,8 @@ find the cause, and the layout of run 21 shows no such port.
 Scan shift views
 ----------------
 
-Run 29 added Liberty views of mode ``shift`` for both revisions at all three corners, from the same databases and
-SPEF as the ``func`` views, each written in a session of its own with the block's shift constraints
+Run 29 added Liberty views of mode ``shift`` for both revisions at all three corners, with the files of commit
+a578577, from the same databases and SPEF as the ``func`` views, each written in a session of its own with the block's shift constraints
 (``sultana_mdu_shift_slow.lib``, ``_typ`` and ``_fast``). The ``func`` views keep their names and came out as in
 run 22 but for the library name line. ``make views`` takes about 40 seconds for each revision, and
 ``make views-check`` about 100, since it now times both modes at the slow and the fast corner.
