@@ -60,8 +60,8 @@ define write_view
 endef
 
 # BOUNDARY TIMING
-# Each Liberty view in a wrapper against the routed block in the same mode, port by port at the slow and the fast
-# corner, then the abstract's pins and blockages and the SDC as the chip reads it. Nothing is rebuilt, and views older
+# Each Liberty view in a wrapper against the routed block in the same mode, port by port at each of the three
+# corners, then the abstract's pins and blockages and the SDC as the chip reads it. Nothing is rebuilt, and views older
 # than their database fail. The block is timed in OpenROAD and the view in OpenSTA, the timer of sign-off. The
 # router's timer takes the early arrival of a reference pin for an output's setup check where sign-off takes the late
 # one, and so differs from sign-off by up to 0.1 ns at the ports.
@@ -69,7 +69,7 @@ endef
 # which slows the driving cell of a long net, by 55 ps on bgo_ready at the slow corner.
 VIEW_TOLERANCE_PS := 60
 VIEW_FINE_PS := 20
-VIEW_CHECK_CORNERS := slow fast
+VIEW_CHECK_CORNERS := slow typ fast
 
 views-check:
 	$(call check_revision_views,sultana_mdu,$(FINAL))
