@@ -374,8 +374,8 @@ case analysis on ``scan_en``. ``test_mode`` is held by case analysis in every mo
 
 ``make views-check`` checks the views of both revisions without rebuilding them, and fails on views older than their
 database. It times each Liberty view of both modes in a wrapper against the routed block, with that mode's
-constraints, at the slow and the fast corner, port by port, and fails a port whose slack differs by more than 60 ps. It then checks the abstract's pins and blockages and
-that the SDC files need no helper.
+constraints, at each corner, port by port, and fails a port whose slack differs by more than 60 ps. It then checks
+the abstract's pins and blockages and that the SDC files need no helper.
 
 ECO revision
 ------------
@@ -439,6 +439,6 @@ Estimates and what was not checked
 - The SRAMs are taken from the kit's Liberty and abstract only. Every timing figure with an SRAM on its path, the
   power (about half of it in the SRAMs) and the drop that follows from it are estimates, and DRC and LVS take the
   SRAMs as black boxes.
-- The views of both modes were timed against the block at the slow and the fast corner (run 29). The typical views
-  were written but not timed against the block. The transitions of ``scan_en`` are timed in no mode.
+- The views of both modes were timed against the block at all three corners (runs 29 and 31). The transitions of
+  ``scan_en`` are timed in no mode.
 - No chip-level router has read the abstract, and no simulation has run on the view netlist.

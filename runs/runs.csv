@@ -29,3 +29,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 28,density.rst,6_1_final,,,,,,765626,50.4,"the kit's density rules on the base GDS, for information: every minimum density fails (Activ 32.3% to TopMetal2 0%), no maximum; fill is the chip's"
 29,views.rst,6_1_final,,,,,,,,"Liberty views of mode shift for both revisions at three corners; every shift port within 20 ps of the routed block but bgo_ready (55 ps at slow); make views-check passes at 60 ps in both modes"
 30,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make signoff in a clean clone of 8d744a0 (new bottom-row cases, pacing, shift views): both revisions rebuilt, SIGNOFF PASS on both, every own check passes; figures as run 23"
+31,views.rst,6_1_final,,,,,,,,"typical Liberty views of both modes and revisions timed at the boundary: every port within 20 ps but bgo_ready (44 ps setup, 38 ps hold); make views-check now times all three corners"

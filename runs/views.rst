@@ -102,7 +102,7 @@ Run 29 added Liberty views of mode ``shift`` for both revisions at all three cor
 a578577, from the same databases and SPEF as the ``func`` views, each written in a session of its own with the block's shift constraints
 (``sultana_mdu_shift_slow.lib``, ``_typ`` and ``_fast``). The ``func`` views keep their names and came out as in
 run 22 but for the library name line. ``make views`` takes about 40 seconds for each revision, and
-``make views-check`` about 100, since it now times both modes at the slow and the fast corner.
+``make views-check`` about 100, since it times both modes at the slow and the fast corner.
 
 Each shift view is timed in the wrapper with ``sultana_mdu_shift.sdc``, against the block timed with its own shift
 constraints, at the same tolerance. The block's shift output slacks equal those of sign-off runs 17 and 21 to
@@ -158,6 +158,24 @@ have no arcs, so no view, and no mode of sign-off, times the transitions of ``sc
 ``func.sdc`` leaves the clock port undriven while the views are written, and ``shift.sdc`` does not. Views written
 with the clock port driven and undriven came out byte for byte the same, because the router's model writer leaves
 that driver out.
+
+Typical corner
+--------------
+
+Run 31 timed the typical views of both modes the same way, with the files of commit 4b752a4 and the typical corner
+added to the check's corners, and the check now times all three. It took 5 minutes 28 seconds for both revisions.
+
+.. code-block:: text
+
+   PORTS sultana_mdu func typ input setup: 431 ports, worst -43.6 ps at bgo_ready (block 3.010 ns, view 2.966 ns), 1 over 20 ps bgo_ready
+   PORTS sultana_mdu func typ input hold: 431 ports, worst +37.9 ps at bgo_ready (block 0.489 ns, view 0.527 ns), 1 over 20 ps bgo_ready
+   PORTS sultana_mdu func typ output setup: 182 ports, worst -7.5 ps at bgo_data[36] (block 2.647 ns, view 2.639 ns), 0 over 20 ps
+   PORTS sultana_mdu func typ output hold: 182 ports, worst +5.1 ps at bgo_data[116] (block 0.797 ns, view 0.802 ns), 0 over 20 ps
+   VIEWS CHECK PASS sultana_mdu
+   VIEWS CHECK PASS sultana_mdu_eco
+
+Both modes and both revisions give the same worst ports at the typical corner, to 0.1 ps, and every port but
+``bgo_ready`` is within 20 ps.
 
 Bad inputs
 ----------
@@ -228,8 +246,7 @@ spare inputs.
 Not checked
 -----------
 
-- The typical views of both modes were not timed against the block. No view carries the transitions of
-  ``scan_en``.
+- No view carries the transitions of ``scan_en``.
 - No chip-level router has read the abstract, and no simulation ran on the view netlist.
 - The GDS is the flow's own merge, copied. The SRAMs are in it as the kit's layouts and were not checked inside.
 - Every timing figure with an SRAM on its path rests on the kit's Liberty of the SRAMs.
