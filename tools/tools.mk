@@ -16,11 +16,12 @@ endef
 NO_GUESS_ALLOW_5_2_detail_route := DRT-9890
 NO_GUESS_ALLOW_6_1_final := DRT-9890
 
+# $(1) script, $(2) stage, $(3) input, $(4) output folder if not the base's, $(5) further environment
 define run_layout
-echo "$(2): laypnr, log in $(FLOW_OUT)/logs/$(2).log"; \
-FLOW_STAGE=$(2) FLOW_IN=$(3) laypnr -threads $(THREADS) -no_splash -exit --no-guess \
-  $(if $(NO_GUESS_ALLOW_$(2)),--allow $(NO_GUESS_ALLOW_$(2))) --run-record $(FLOW_OUT)/logs/$(2).run.json $(1) \
-  > $(FLOW_OUT)/logs/$(2).log 2>&1 || { tail -40 $(FLOW_OUT)/logs/$(2).log; exit 1; }
+echo "$(2): laypnr, log in $(or $(4),$(FLOW_OUT))/logs/$(2).log"; \
+FLOW_STAGE=$(2) FLOW_IN=$(3) $(if $(4),FLOW_OUT=$(4)) $(5) laypnr -threads $(THREADS) -no_splash -exit --no-guess \
+  $(if $(NO_GUESS_ALLOW_$(2)),--allow $(NO_GUESS_ALLOW_$(2))) --run-record $(or $(4),$(FLOW_OUT))/logs/$(2).run.json $(1) \
+  > $(or $(4),$(FLOW_OUT))/logs/$(2).log 2>&1 || { tail -40 $(or $(4),$(FLOW_OUT))/logs/$(2).log; exit 1; }
 endef
 
 FLOW_HOOKS := tools/hooks
@@ -61,15 +62,27 @@ endef
 comma := ,
 
 # FLOORPLAN CHECK
+# $(1) database; for another configuration $(2), a script that reads its settings and then runs FLOW_SCRIPT
 define run_check
-@CHECK_DB=$(1) LIMITS=$(LIMITS) laypnr -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v 'generated-by' | tee $(FLOW_OUT)/logs/check_floorplan.log; \
-  exit $${PIPESTATUS[0]}
+@CHECK_DB=$(1) LIMITS=$(LIMITS) FLOW_SCRIPT=scripts/check_floorplan.tcl \
+  laypnr -no_splash -exit $(or $(2),scripts/check_floorplan.tcl) 2>&1 | grep -v 'generated-by' | \
+  tee $(FLOW_OUT)/logs/check_floorplan.log; exit $${PIPESTATUS[0]}
 endef
 
 # CLOCK CHECK
+# $(1) database, $(2) parasitics; for another configuration $(3), a script that reads its settings and then runs
+# FLOW_SCRIPT
 define run_clock_check
-@CHECK_DB=$(1) CHECK_SPEF=$(2) laypnr -threads $(THREADS) -no_splash -exit scripts/clock_report.tcl 2>&1 | \
+@CHECK_DB=$(1) CHECK_SPEF=$(2) FLOW_SCRIPT=scripts/clock_report.tcl \
+  laypnr -threads $(THREADS) -no_splash -exit $(or $(3),scripts/clock_report.tcl) 2>&1 | \
   grep -E '^(FIGURE|MACRO|FAIL|CLOCK)' | tee $(FLOW_OUT)/logs/check_clock.log; exit $${PIPESTATUS[0]}
+endef
+
+# STRAP CHECK
+# $(1) DEF, $(2) log; $(3) for another configuration, a script that reads its settings and then runs FLOW_SCRIPT
+define run_strap_check
+@CHECK_DEF=$(1) FLOW_SCRIPT=scripts/check_straps.tcl laypnr -no_splash -exit $(or $(3),scripts/check_straps.tcl) 2>&1 | \
+  grep -E '^(PASS|FAIL|STRAP|Error)' | tee $(2); exit $${PIPESTATUS[0]}
 endef
 
 # VIEWS
@@ -86,7 +99,7 @@ endef
 # PICTURES
 # The router draws none, so OpenROAD renders the DEF.
 define run_image
-@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) openroad -no_splash -exit scripts/layout_image.tcl > $(FLOW_OUT)/logs/image.log 2>&1
+@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_PNG=$(2) openroad -no_splash -exit scripts/layout_image.tcl > $(dir $(2))image.log 2>&1
 endef
 
 # SIMULATION
