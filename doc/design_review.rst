@@ -6,7 +6,9 @@ the plan. A second reading of the plan and the requirements found four more case
 case, its severity, the fix or the reason for none, and the test or run that covers it. The bench runs are named by their
 plusargs. Cases 17 to 20 were found while the ECO revision was closed, and cases 21 to 23 by a review of the ECO's plan
 given only the requirements, the specification and the plan. Cases 24 to 31 were found after release 1.0, by a whole
-sign-off run on another machine and by reading the README against the runs.
+sign-off run on another machine and by reading the README against the runs. Cases 32 to 37 come from a review of the
+compact derivative's plan, given the requirements, the derivative's outline goals and the plan, and cases 38 to 40
+from the compact's floorplan runs.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +209,65 @@ sign-off run on another machine and by reading the README against the runs.
        boundary as the ``func`` views are. The transitions of ``scan_en``, which neither mode times, are left to the
        chip's flat timing.
      - ``make views-check``, run 29
+   * - 32
+     - The compact's Metal5 budget counted raw tracks. After the flow's layer adjustments a 70.22 um channel mouth
+       carries about 175 tracks, so its 151 nets fill 86% before any cell's pins, and the base already routes above
+       the adjusted capacity inside its ``cur`` channels. The inner edge was put at 23% by counting Metal5 over the
+       banks, which a net can't leave toward a channel.
+     - major
+     - The budget counts the router's adjusted tracks (1.74 Metal5 and 1.19 Metal3 per um), passes only the mouths
+       and the north strip at the inner edge, and the channels are 77.78 um wide (66% at a mouth).
+     - global route of runs 32 to 37
+   * - 33
+     - Over a bank the only way down is the 10 um between the field's outer end and the die edge, 7 Metal2 and 18
+       Metal4 tracks after adjustment, which the base already fills to 124%. With 175 north pins over each field the
+       compact needs more of it.
+     - major
+     - The north pins close up over the center column at 1.44 um, and no cell stands in the north strip over a field,
+       so no planned net uses the outer ends. The floorplan check holds both.
+     - runs 32, 35 to 37: margin overflow in 32 and 35, none in 37
+   * - 34
+     - The center column has 788,000 um2 of rows and the base's center logic takes 666,000 um2, 85% of it. At a
+       target density of 0.60 about 193,000 um2 of logic must go to the channels and the strips.
+     - major
+     - A target density of 0.72 lets the logic gather about the center. The rows below the fields take what is left;
+       the channels keep their registers.
+     - runs 33 and 34
+   * - 35
+     - The outline is the largest 2:1 core, not the largest within the aspect window: 306 rows at 1.994 fit
+       (2,743,286 um2). Die, field height, pair gap, strip and channel pitch were given before the banks snap to rows.
+     - minor
+     - Figures corrected from the floorplan. The outline stays 2:1 at 305 rows, which closes.
+     - floorplan check, run 37
+   * - 36
+     - The plan kept the spare clock leaves for a later change but dropped the room for about 400 changed cells near
+       the units that such a change touches.
+     - minor
+     - The plan keeps the rule, and the floorplan check asks for twice the area of 400 cells, free in the rows that
+       those units span: 209,922 um2 free, 14,970 um2 asked.
+     - floorplan check on the routed layout, run 37
+   * - 37
+     - The repair margins of 15% on slew and capacitance and 0.15 ns on hold were set for a flow that read its
+       extraction at 1.0, and double-count once the flow reads sign-off's corners.
+     - minor
+     - Kept: the margins also cover the estimates before routing on long nets and the banks' hold, and cost a few
+       hundred buffers within the cell room.
+     - run 37 and its sign-off run
+   * - 38
+     - At the base's target density of 0.60, global placement stops on the compact: its cells after scan need at least
+       0.605 of the free rows.
+     - major
+     - Target density 0.72.
+     - run 33
+   * - 39
+     - Free rows in a 40 um strip over the fields draw repair buffers halfway between the center and a channel's far
+       end. Their nets then run down the die's edge into the channel (13 gcell edges short of tracks).
+     - major
+     - A placement blockage over the strip above each field.
+     - runs 35 and 36
+   * - 40
+     - North pins at 1.92 um still put 67 pins over each field. A port net whose hold register stands in a channel must
+       go round the top bank and breaks the antenna rule (5 nets after repair).
+     - major
+     - Pins at 1.44 um, over the center column only.
+     - runs 36 and 37

@@ -268,3 +268,177 @@ fixed.
 The sign-off size check holds the design to a planned size of 64,000 cells. That is twice the estimate of about
 32,000 cells, because the synthesis settings alone (mapping script, buffering, register policy) can move the count
 of one RTL by up to half. The design's 29,974 synthesized cells lie within the estimate itself.
+
+Compact derivative
+------------------
+
+Requirements
+~~~~~~~~~~~~
+
+``sultana_mdu_compact`` is the frozen base RTL, without the ECO patch, in a smaller outline for a later encoder die.
+Function, pins and pin order, modes, clocks, scan, port budgets, IR drop, layers, throughput and latency are those of
+the base. Only the outline differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Compact
+   * - die area
+     - 3,900,000 to 3,920,000 um2
+     - at most 2,743,600 um2 (70% of the base die)
+   * - core width over core height
+     - 2:1
+     - 1.98 to 2.02
+   * - edges
+     - the four wide streams on the long north edge
+     - as the base
+
+The base and ECO revisions keep their layouts. The compact starts from the base's synthesized netlist and has its own
+flow settings and build folder.
+
+Outline
+~~~~~~~
+
+The floorplan keeps 10 um between core and die, which makes the die 20.16 um wider and 22.68 um taller than the core.
+A 2:1 core of ``n`` rows is ``7.56 n`` um wide and ``3.78 n`` um tall. 305 rows give a die of 2326.08 x 1175.58 um
+(2,734,493 um2) and 306 rows 2,752,056 um2, so 305 rows is the largest 2:1 core within the bound. A core of 306 rows
+and aspect 1.994 would also fit (2,743,286 um2) and give 0.3% more area; 305 rows closed, so the outline stays 2:1.
+
+- core 2305.92 x 1152.90 um (2,658,495 um2), aspect 2.000;
+- synthesized cells 563,317 um2 and macros 1,163,476 um2 give 65.0% at the floorplan, the setting that yields 305 rows;
+- the base's layout grew by 202,309 um2 from synthesis to routing (scan, port buffers, tree, repairs), which would make
+  72.6% after routing.
+
+Macro fields
+~~~~~~~~~~~~
+
+The two fields and their channel order stay as in the base, six banks each at the west and east ends of the core,
+but the channels are wider and the north strip narrower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Compact
+   * - routing channel, bank to partner
+     - 70.22 um (50 rows less the banks)
+     - 77.78 um (52 rows less the banks)
+   * - channel pitch
+     - 313.74 um
+     - 321.30 um
+   * - north strip above the fields
+     - 81.56 um
+     - 39.98 um, kept free of cells over the fields
+   * - free rows below the fields
+     - 366 um
+     - 151.20 um
+   * - center column
+     - 1,197.92 um
+     - 736.64 um
+
+The gap between a pair and the next one down comes out at 5.96 um after the banks snap to rows. The center column
+holds the difference array by the channel mouths, the classifier, the quadtree engine and the command decoder, and
+the neighbor SRAM in MX at its south end, 60 um above the core edge, with 250 um of rows on each side of it.
+
+Pins
+~~~~
+
+The north pins keep the base's order and sides but not its spread. At the base's even spread (4.32 um here) 175 pins
+would stand over each field, and their nets could reach the logic only along the north strip or down the 10 um
+between the fields' outer ends and the die edge. The compact closes the 520 pins up about the middle at 1.44 um, three
+Metal4 tracks, so that they span x 789.12 to 1536.48 um, the center column. The south pins are placed as in the base.
+
+Cell room
+~~~~~~~~~
+
+The placer finds 1,077,850 um2 of free rows once the 5 um halos, the pair gaps and the strip over the fields are taken
+off. The netlist after scan has 688,000 um2 of cells at global placement, 63.5% of that. The base's target density of
+0.60 is below it, and even at exactly the minimum the placer spreads the logic evenly over every free row, the strips
+over and below the fields included. A target of 0.72 leaves the logic room to gather about the center. The center
+column alone has 788,000 um2 of rows beside the neighbor SRAM, so some logic still lies in the channels and the rows
+below the fields, which the routing budget below allows for.
+
+Metal5 budget
+~~~~~~~~~~~~~
+
+Over a bank only Metal5 can carry signals, east to west, and a net that crosses a bank can leave it only at the
+field's outer end, in the 10 um to the die edge. Traffic between a field and the center must therefore pass the
+three channel mouths or the north strip. In the channels and the strip Metal3 runs east to west as well. The router
+counts its capacity after the flow's layer adjustments (Metal3 0.5, Metal5 0.15), and the Metal5 straps (1.4 um, VDD
+and VSS every 15.12 um) leave 86% of the Metal5 tracks at the 0.42 um pitch. That gives 1.74 Metal5 and 1.19 Metal3
+tracks per um of height that the router will fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Height
+     - Adjusted tracks
+     - Nets that must cross
+     - Use
+   * - one channel mouth
+     - 77.78 um
+     - 135 Metal5, 93 Metal3
+     - 64 write data, 64 read data, 22 address and control, the clock
+     - 66% (73% at the base's 70.22 um)
+   * - north strip over a field
+     - 39.98 um
+     - 70 Metal5, 48 Metal3
+     - none: no pin stands over a field and no cell in the strip
+     - detours only
+   * - a field's inner edge, mouths and strip
+     - 3 x 77.78 + 39.98 um
+     - 802
+     - 3 x 151
+     - 56%
+   * - 10 um between a field's outer end and the die edge, vertical
+     - 961.72 um
+     - 7 Metal2, 18 Metal4
+     - none planned
+     - any net here is a detour round a field
+
+The channel mouths are the binding crossing. Metal5 over a bank doesn't help them, since a net that enters over a
+bank can't turn north or south until it has left the bank. So the pair select and read registers sit inside their
+channel (as in the base), and the channel is 7.56 um wider than the base's. The first floorplan, with the base's strip,
+channels and pin spread, overflowed in the north strip over the fields and along the fields' outer ends, where this
+budget has no room (see the run records).
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the base's pitches. The Metal5 strap pitch of 30.24 um is set by the banks' supply bands and not by the
+outline. TopMetal1 straps stay at 75.6 um, 30 or 31 of each supply across the core against 36. The block draws the same current in
+70% of the area. Sign-off feeds the grid at the TopMetal1 pins, whose pitch is unchanged, so the drop is set by the
+spread from the TopMetal1 straps through Metal5 and the rails and grows with the current density, 1.43 times. That
+estimates 0.16% on VSS against the base's 0.11%, well within 3%.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in the base: the subtree for the quadtree engine, the classifier and the command decoder with
+leaves of six (the spare leaf inputs for a later change), then the whole tree with leaves of eight and a skew bound of
+150 ps, and each bank's clock against its read registers within 150 ps. The outline is 17% smaller in each direction,
+so insertion delay should be somewhat lower than the base's.
+
+Room for a later change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later functional change on the compact is likely, so the base's rules for it stay: the spare clock leaf inputs, and
+room for about 400 changed cells in the rows that the quadtree engine, the classifier and the command decoder span.
+At the design's mean cell size that is about 7,500 um2; the floorplan check asks for twice that, free within the
+middle 90% of those units' cells, since a change must also legalize near them.
+
+Extraction corners
+~~~~~~~~~~~~~~~~~~
+
+The compact's flow reads sign-off's corners: every wire capacitance is scaled by 1.12 at the slow corner and 0.88 at the
+fast corner, both in the estimates before routing and in the extracted parasitics after it. The run records give the
+flow's slack against sign-off's on the same routed layout.
+
+The repair margins stay at the base's 15% of the slew and capacitance limits and 0.15 ns of hold. With the corners
+read as sign-off reads them, part of the capacitance margin is no longer needed, but the rest still covers long nets
+that the estimates before routing read short, and the hold margin covers the banks' inputs. The cost is a few
+hundred buffers, which the cell room above allows.
