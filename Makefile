@@ -200,6 +200,9 @@ include eco/eco.mk
 # Both revisions, so the rules come after the ECO variables.
 include views.mk
 
+# COMPACT DERIVATIVE
+include compact.mk
+
 # SIGN-OFF
 # Rebuilds what changed in both revisions up to their GDS, runs the command on each with its figures recorded, then
 # the project's own checks on each. Every check runs, and the target fails if any of them fails.

@@ -1,0 +1,79 @@
+include = "signoff/sultana_mdu_compact.limits.toml"
+design = "design.json"
+patience = 3
+
+[decks]
+extra_rules = false
+
+# The compact places the base's synthesized netlist.
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/compact/flow/6_1_final.def"
+gds = "build/compact/flow/6_1_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# MACRO PINS
+[[timing.macro_pin]]
+name = ["*.u_macro/A_DOUT*"]
+reason = "the flow platform's Liberty of the 256x64 bank gives A_DOUT a load limit of 6.4e-14 pF, a slip of units; the kit's view and datasheet give 0.064 pF, which the SDC sets"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted at any time, released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives the reset directly, past the synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "set by the tester before a test and held through it; both are low in functional use"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/compact_north_strip.patch"
+command = "make compact-check-floorplan"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/compact/flow/3_2_detail_place.odb"]
+
+[[fault]]
+name = "compact_strap_moved"
+build = "python3 tests/faults/strap_moved.py build/compact/flow/6_1_final.def"
+command = "make compact-check-grid"
+says = "STRAP CHECK FAIL"
+needs = ["build/compact/flow/6_1_final.def"]
+
+[[fault]]
+name = "compact_scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/compact/flow/6_1_final.v"
+command = "make compact-scan-sim"
+says = "SCAN SIM FAIL"
+needs = ["build/compact/flow/6_1_final.v"]
