@@ -40,6 +40,41 @@ if {abs($core_width - 2 * $core_height) > 0.48} {
 } else {
   pass [format "core %.2f x %.2f um, 2:1" $core_width $core_height]
 }
+
+# The outline goals of the limits, where they give them.
+set limits [read [open $::env(LIMITS)]]
+proc goal_bounds {figure} {
+  foreach goal [lrange [split $::limits "\["] 1 end] {
+    if {![regexp "figure\\s*=\\s*\"$figure\"" $goal]} continue
+    set bounds {}
+    foreach bound {min max} {
+      if {[regexp "\\n$bound\\s*=\\s*(\[0-9.eE+-\]+)" $goal -> value]} {
+        dict set bounds $bound $value
+      }
+    }
+    return $bounds
+  }
+  return {}
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+foreach {figure value} [list die_area_um2 $die_area core_aspect [expr {$core_width / $core_height}]] {
+  set bounds [goal_bounds $figure]
+  if {![dict size $bounds]} continue
+  set low [expr {[dict exists $bounds min] ? [dict get $bounds min] : "-inf"}]
+  set high [expr {[dict exists $bounds max] ? [dict get $bounds max] : "inf"}]
+  if {[dict exists $bounds min] && [dict exists $bounds max]} {
+    set range "$low to $high"
+  } elseif {[dict exists $bounds min]} {
+    set range "at least $low"
+  } else {
+    set range "at most $high"
+  }
+  if {$value < $low || $value > $high} {
+    fault [format "%s %.3f, not %s" $figure $value $range]
+  } else {
+    pass [format "%s %.3f, %s" $figure $value $range]
+  }
+}
 set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
 if {$property eq "NULL"} {
   fault "the database holds no synthesized cell area"
@@ -238,8 +273,44 @@ if {$placed_ports != [llength $north_expected] + [llength $south_expected]} {
   fault "[expr {$placed_ports - [llength $north_expected] - [llength $south_expected]}] ports on neither edge"
 }
 
+# Where the settings give a pitch, the north pins close up about the middle of the core at that pitch.
+if {[info exists north_pin_pitch]} {
+  set xs [lmap pin [pins_on_edge north] { lindex $pin 0 }]
+  set gaps [lsort -unique [lmap a [lrange $xs 0 end-1] b [lrange $xs 1 end] { expr {$b - $a} }]]
+  set middle [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set core_middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+  if {$gaps ne [list [expr {round($north_pin_pitch * $dbu)}]] || abs($middle - $core_middle_x) > $north_pin_pitch * $dbu} {
+    fault [format "north pins %.2f to %.2f um, gaps %s, not %.2f um about the middle" [um [lindex $xs 0]] [um [lindex $xs end]] \
+      [lmap gap $gaps { um $gap }] $north_pin_pitch]
+  } else {
+    pass [format "north pins %.2f to %.2f um, %.2f um apart" [um [lindex $xs 0]] [um [lindex $xs end]] $north_pin_pitch]
+  }
+}
+
+# Where the settings keep the north strip over the fields free, no cell stands there.
+if {[info exists field_strip_free] && $field_strip_free} {
+  set field_top [tcl::mathfunc::max {*}[lmap {key inst} $banks { [$inst getBBox] yMax }]]
+  set field_spans [lsort -unique [lmap {key inst} $banks { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }]]
+  set in_strip 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] <= $field_top} continue
+    foreach span $field_spans {
+      if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} {
+        incr in_strip
+        break
+      }
+    }
+  }
+  if {$in_strip} {
+    fault "$in_strip cells in the north strip over the fields"
+  } else {
+    pass "no cell in the north strip over the fields"
+  }
+}
+
 # ROUTING LAYERS
-set limits [read [open $::env(LIMITS)]]
 regexp {top_layer\s*=\s*"([^"]+)"} $limits -> top_layer
 regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer
 set tech [$db getTech]
@@ -431,6 +502,57 @@ if {$leaves == 0} {
   fault "$crowded clock leaves of the changed units drive more than $spare_leaf_sinks pins"
 } else {
   pass "$leaves clock leaves of the changed units, $spare_inputs spare inputs"
+}
+
+# ROOM FOR CHANGES
+# The rows spanned by the changed units' cells (their middle 90% in x and y) keep room for 400 changed cells, twice
+# their area at the design's mean cell size, so that legalization finds places near the units.
+set unit_x {}
+set unit_y {}
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} continue
+  incr cell_count
+  if {[regexp $spare_leaf_pattern [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend unit_x $x
+    lappend unit_y $y
+  }
+}
+set unit_x [lsort -integer $unit_x]
+set unit_y [lsort -integer $unit_y]
+set count [llength $unit_x]
+lassign [list [lindex $unit_x [expr {$count / 20}]] [lindex $unit_y [expr {$count / 20}]] \
+  [lindex $unit_x [expr {$count * 19 / 20}]] [lindex $unit_y [expr {$count * 19 / 20}]]] x0 y0 x1 y1
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set width [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+  set height [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+  if {$width > 0 && $height > 0} {
+    set row_area [expr {$row_area + [um $width] * [um $height]}]
+  }
+}
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+    set used [expr {$used + [um [$box dx]] * [um [$box dy]]}]
+  }
+}
+set needed [expr {2 * 400 * $cell_area / $cell_count}]
+set room [expr {$row_area - $used}]
+set text [format "%.0f um2 free in the rows of the changed units (%.1f%% used), %.0f um2 needed" $room \
+  [expr {100 * $used / $row_area}] $needed]
+if {$room < $needed} {
+  fault $text
+} else {
+  pass $text
 }
 
 if {[llength $faults]} {
