@@ -15,6 +15,7 @@ endef
 # density and current density); density and current are judged by sign-off, so these pass.
 NO_GUESS_ALLOW_5_2_detail_route := DRT-9890
 NO_GUESS_ALLOW_6_1_final := DRT-9890
+NO_GUESS_ALLOW_5_3_eco := DRT-9890
 
 # $(1) script, $(2) stage, $(3) input, $(4) output folder if not the base's, $(5) further environment
 define run_layout
