@@ -10,14 +10,14 @@ COMPACT_ENTRY := flow/compact_stage.tcl
 COMPACT_PLACED := $(COMPACT_FLOW_OUT)/3_2_detail_place
 COMPACT_FINAL := $(COMPACT_FLOW_OUT)/6_1_final
 
-.PHONY: compact compact-place compact-global-route compact-final compact-gds compact-images
+.PHONY: compact compact-place compact-global-route compact-final compact-gds compact-images compact-bench compact-early
 
 $(COMPACT_FLOW_OUT)/logs:
 	@mkdir -p $@
 
 define compact_stage
 $(COMPACT_FLOW_OUT)/$(1).stamp: $(2) FORCE | $(COMPACT_FLOW_OUT)/logs
-	@$(STAMP) $$@ $(2) flow/$(3).tcl $(4) $(wildcard $(FLOW_HOOKS)/$(3).tcl) $(LAYOUT_COMMON) $(COMPACT_SETTINGS) "$(LAYOUT_VERSION)"
+	@$(STAMP) $$@ $(2) flow/$(3).tcl $(4) $(wildcard $(FLOW_HOOKS)/$(or $(5),$(3)).tcl) $(LAYOUT_COMMON) $(COMPACT_SETTINGS) "$(LAYOUT_VERSION)"
 
 $(COMPACT_FLOW_OUT)/$(1).odb: $(COMPACT_FLOW_OUT)/$(1).stamp
 	@$$(call run_layout,$(COMPACT_ENTRY),$(1),$(2),$(COMPACT_FLOW_OUT),FLOW_SCRIPT=flow/$(3).tcl)
@@ -32,7 +32,8 @@ $(eval $(call compact_stage,3_2_detail_place,$(COMPACT_FLOW_OUT)/3_1_global_plac
 $(eval $(call compact_stage,4_1_cts,$(COMPACT_FLOW_OUT)/3_2_detail_place.odb,cts))
 $(eval $(call compact_stage,5_1_global_route,$(COMPACT_FLOW_OUT)/4_1_cts.odb,global_route))
 $(eval $(call compact_stage,5_2_detail_route,$(COMPACT_FLOW_OUT)/5_1_global_route.odb,detail_route))
-$(eval $(call compact_stage,6_1_final,$(COMPACT_FLOW_OUT)/5_2_detail_route.odb,final))
+$(eval $(call compact_stage,5_3_eco,$(COMPACT_FLOW_OUT)/5_2_detail_route.odb,compact_eco,,detail_route))
+$(eval $(call compact_stage,6_1_final,$(COMPACT_FLOW_OUT)/5_3_eco.odb,final))
 
 compact-place: $(COMPACT_PLACED).odb
 compact-global-route: $(COMPACT_FLOW_OUT)/5_1_global_route.odb
@@ -45,6 +46,15 @@ $(COMPACT_FINAL).gds: $(COMPACT_FINAL).odb scripts/gds_merge.py
 	  > $(COMPACT_FLOW_OUT)/logs/gds.log 2>&1; status=$$?; grep 'GDS MERGE' $(COMPACT_FLOW_OUT)/logs/gds.log; exit $$status
 
 compact-gds compact: $(COMPACT_FINAL).gds
+
+# The compact's RTL and bench are the base's, so its function checks are the lock and the design description.
+COMPACT_BENCH_CHECKS ?= lock,design
+
+compact-bench:
+	signoff run signoff/sultana_mdu_compact.toml -j $(THREADS) --only $(COMPACT_BENCH_CHECKS) --out $(COMPACT_OUT)/signoff_fn
+
+compact-early: $(COMPACT_PLACED).odb
+	signoff run signoff/sultana_mdu_compact.toml -j $(THREADS) --early $(COMPACT_PLACED).def --out $(COMPACT_OUT)/signoff_early
 
 compact-images: $(COMPACT_PLACED).odb
 	$(call run_image,$(COMPACT_PLACED).def,$(COMPACT_FLOW_OUT)/placed.png)
