@@ -196,23 +196,23 @@ sram-read-check: | $(SIMULATION_OUT)
 
 include eco/eco.mk
 
-# HAND-OFF VIEWS
-# Both revisions, so the rules come after the ECO variables.
-include views.mk
-
 # COMPACT DERIVATIVE
 include compact.mk
 
+# HAND-OFF VIEWS
+# Every configuration, so the rules come after the ECO's and the compact's variables.
+include views.mk
+
 # SIGN-OFF
-# Rebuilds what changed in both revisions up to their GDS, runs the command on each with its figures recorded, then
-# the project's own checks on each. Every check runs, and the target fails if any of them fails.
+# Rebuilds what changed in the base, the ECO revision and the compact derivative up to their GDS, runs the command on
+# each with its figures recorded, then the project's own checks on each. Every check runs, and the target fails if any of them fails.
 # make release runs the same with the command's release bars, under which nothing may stay open, against the figures
 # that make signoff recorded.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check
 
-signoff: $(FINAL).gds $(ECO_FINAL).gds
+signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds
 	@status=0; \
 	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -220,6 +220,9 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds
 	done; \
 	signoff run signoff/sultana_mdu_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || { echo "eco-own-checks: FAIL"; status=1; }; \
+	signoff run signoff/sultana_mdu_compact.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_compact $(SIGNOFF_FLAGS) \
+	  || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || { echo "compact-own-checks: FAIL"; status=1; }; \
 	exit $$status
 
 release:
@@ -234,9 +237,10 @@ POWER_PACED_OUT := build/power_paced
 
 .PHONY: power-paced
 
-power-paced: $(FINAL).gds $(ECO_FINAL).gds
+power-paced: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds
 	$(call paced_power,sultana_mdu,)
 	$(call paced_power,sultana_mdu_eco, +cases=$(ECO_SRC)/tests/cases)
+	$(call paced_power,sultana_mdu_compact,)
 
 # $(1) configuration, $(2) further plusargs of its workload
 define paced_power

@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Each revision gets its GDS, abstract, netlist and SPEF, Liberty at three corners and SDC for both modes, from its
-# final database. The ECO revision's cell is still sultana_mdu.
+# final database. The cell of the ECO revision and of the compact derivative is still sultana_mdu.
 VIEWS_OUT := build/views
 VIEWS_CHECK_OUT := build/views_check
 VIEW_THREADS ?= 4
@@ -22,15 +22,18 @@ export TYP_LIB_FILES
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_C_UNITS := slow 1.12 typ 1 fast 0.88
 
-.PHONY: views views-base views-eco views-check
+.PHONY: views views-base views-eco views-compact views-check
 
-views: views-base views-eco
+views: views-base views-eco views-compact
 
 views-base: $(FINAL).gds
 	$(call write_revision_views,sultana_mdu,$(FINAL))
 
 views-eco: $(ECO_FINAL).gds
 	$(call write_revision_views,sultana_mdu_eco,$(ECO_FINAL))
+
+views-compact: $(COMPACT_FINAL).gds
+	$(call write_revision_views,sultana_mdu_compact,$(COMPACT_FINAL))
 
 # The extraction runs in OpenROAD, as sign-off's does, so that each SPEF is the one that sign-off reads. The layout
 # tool's own extraction of the same DEF came out 1.4% higher in total capacitance, and up to several percent on a net.
@@ -74,6 +77,7 @@ VIEW_CHECK_CORNERS := slow typ fast
 views-check:
 	$(call check_revision_views,sultana_mdu,$(FINAL))
 	$(call check_revision_views,sultana_mdu_eco,$(ECO_FINAL))
+	$(call check_revision_views,sultana_mdu_compact,$(COMPACT_FINAL))
 
 # $(1) revision, $(2) final database without its extension, $(3) mode, $(4) corner
 define time_boundary

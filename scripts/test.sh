@@ -30,6 +30,10 @@ step scan-sim make scan-sim
 step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
+step compact-bench make compact-bench
+step compact-flow make compact-place
+step compact-early make compact-early
+step compact-floorplan make compact-check-floorplan
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
