@@ -1,7 +1,8 @@
 Sultana-MDU integration notes
 =============================
 
-Sultana-MDU is delivered as a hard block for flat placement in the encoder's top level, in two revisions. The base
+Sultana-MDU is delivered as a hard block for flat placement in the encoder's top level, in two revisions, and in a
+compact derivative with a smaller outline (see its own section). The base
 revision (``sultana_mdu``) is the frozen design. The ECO revision (``sultana_mdu_eco``) adds the two functional changes
 of the ECO note by a scripted change of the routed base, and its cell is still called ``sultana_mdu``. Both have the
 same outline, pins, power grid and clock tree, so the chip can place either in the same spot. The ports and their
@@ -432,6 +433,94 @@ The chip must fill the block's area with the rest of the die (Activ, GatPoly and
 flattened layout, run the density rules there, and time the block with the fill in its extraction. The block's
 slacks do not include the fill's capacitance. The ECO revision's worst setup path keeps 0.153 ns at the slow corner,
 which is all the margin that fill may use there.
+
+Compact derivative
+------------------
+
+The compact derivative (``sultana_mdu_compact``) is the base RTL in a smaller outline for a die with less room. Its
+cell is still called ``sultana_mdu``, and its function, ports, modes, budgets and test structures are the base's. It
+has no ECO. The chip handles it as the base, with the outline, pins and figures below. Run 38 made its layout and
+sign-off run, run 39 its views and their boundary timing, and run 40 its power at the application's rate.
+
+The die is 2326.08 by 1175.58 um (2,734,493 um2, 70% of the base's), still 2:1 with the long edges north and south.
+Every signal pin is a Metal4 rectangle of 0.2 by 0.72 um on the die edge, in the base's order. The north pins stand
+closer together than the base's, over the middle of the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east
+     - x of the pin centres (um)
+     - Pitch
+   * - north
+     - ``cur_data[0]`` to ``[127]``, ``cur_valid``, ``cur_ready``
+     - 789.12 to 974.88
+     - 1.44 um
+   * - north
+     - ``prv_data[0]`` to ``[127]``, ``prv_valid``, ``prv_ready``
+     - 976.32 to 1162.08
+     - 1.44 um
+   * - north
+     - ``bgi_data[0]`` to ``[127]``, ``bgi_valid``, ``bgi_ready``
+     - 1163.52 to 1349.28
+     - 1.44 um
+   * - north
+     - ``bgo_data[0]`` to ``[127]``, ``bgo_valid``, ``bgo_ready``
+     - 1350.72 to 1536.48
+     - 1.44 um
+   * - south
+     - as the base, from ``cmd_data[0]`` to ``scan_out[7]``
+     - 707.04 to 1619.04
+     - 9.6 um
+
+The north pins take every third Metal4 track, so the fetch engine's wiring must come down on Metal4 (or change layer
+outside the block) at that pitch. The supply pins are TopMetal1 straps the full height of the die, 2.2 um wide,
+75.6 um apart per net: 30 ``VDD`` straps with west edges from 65.68 to 2258.08 um and 31 ``VSS`` straps from 27.88 to
+2295.88 um. Metal5 straps and the layers are as the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact
+     - Base
+     - Run
+   * - setup, slow corner, ``func``
+     - +1.175 ns
+     - +1.153 ns
+     - 38
+   * - hold, fast corner, both modes
+     - +0.108 ns
+     - +0.032 ns
+     - 38
+   * - power, CTUs back to back (one every 258 cycles)
+     - 129.5 mW
+     - 131.0 mW
+     - 38
+   * - power at the application's rate (one CTU every 588 cycles)
+     - 64.5 mW
+     - 65.6 mW
+     - 40
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.110% (1.32 mV), 0.115% (1.38 mV)
+     - 0.09%, 0.11%
+     - 38
+   * - clock arrival at the port registers, slow corner, sign-off's figure
+     - 1.30 ns
+     - 1.41 ns
+     - 38
+   * - signal wire
+     - 2.97 m
+     - 3.16 m
+     - 38
+
+The drop of 0.115% stays well inside the block's share of 0.5%, and the chip's analysis draws the block's current at
+these pins as for the base. The Liberty views of both modes at three corners time every output within 12 ps of the
+routed block. The inputs come within 45 ps, 15 of them beyond 20 ps, all ``prv_data`` bits whose nets run from the pin
+to a hold register by a bank in a channel and are held in the view as one capacitance at the pin (run 39). What the
+chip must do is the base's: fill the block's area and run the density rules, time ``scan_en`` flat, feed every
+TopMetal1 strap from TopMetal2, and face the north edge to the fetch engine.
 
 Estimates and what was not checked
 ----------------------------------
