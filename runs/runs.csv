@@ -30,3 +30,13 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 29,views.rst,6_1_final,,,,,,,,"Liberty views of mode shift for both revisions at three corners; every shift port within 20 ps of the routed block but bgo_ready (55 ps at slow); make views-check passes at 60 ps in both modes"
 30,release.rst,6_1_final,1.15,0,0.03,0,0,765626,50.4,"make signoff in a clean clone of 8d744a0 (new bottom-row cases, pacing, shift views): both revisions rebuilt, SIGNOFF PASS on both, every own check passes; figures as run 23"
 31,views.rst,6_1_final,,,,,,,,"typical Liberty views of both modes and revisions timed at the boundary: every port within 20 ps but bgo_ready (44 ps setup, 38 ps hold); make views-check now times all three corners"
+32,compact_floorplan.rst,5_1_global_route,0.47,0,0.02,35,,782618,73,"compact: the reviewed plan (strip 80 um, channels 70.22 um, pins at 4.32 um, density 0.60); overflow in the strip over the fields and along their outer ends; 6 antenna violations"
+33,compact_floorplan.rst,3_1_global_place,,,,,,,,"compact: fields to the south under a 188 um strip, channels 77.78 um, pins at 1.92 um; global placement stops, target 0.60 below the minimum of 0.6051"
+34,compact_floorplan.rst,5_1_global_route,0.04,0,0.06,1,,776895,73,"compact: as 33 at density 0.72; difference array in the strip over the west field, 6072 edges above the adjusted capacity"
+35,compact_floorplan.rst,5_1_global_route,0.73,0,0.10,13,,769371,73,"compact: fields back at the north under a 40 um strip; repair buffers in the strip over the fields route down the die's edges"
+36,compact_floorplan.rst,5_1_global_route,1.04,0,0.15,0,,777641,73,"compact: placement blockage over the strip above each field; 22 edges above the adjusted capacity, all with free tracks; 5 antenna violations on port nets over the west field"
+37,compact_floorplan.rst,6_1_final,1.17,0,0.04,0,0,,72,"compact: north pins at 1.44 um over the center column; 12 edges above the adjusted capacity, all with free tracks; routed with 0 markers; sign-off finds prv_data[106] without a port buffer"
+38,compact_closing.rst,6_1_final,1.17,0,0.09,0,0,763186,72.5,"compact: ECO stage on the routed database buffers prv_data[106]; sign-off setup +1.175 ns, hold +0.108 ns, every check but the record passes; every own check passes"
+39,compact_closing.rst,6_1_final,,,,,,,,"compact views of both modes at three corners: every output within 12 ps of the block, every input within 45 ps (15 over 20 ps, prv_data); make views-check passes"
+40,compact_closing.rst,6_1_final,,,,,,,,"compact power with the workload paced to 588 cycles per CTU: 64.53 mW (129.45 at 258 cycles)"
+41,compact_closing.rst,6_1_final,1.175,0,0.108,0,0,763186,72.5,"make signoff in a clean clone of 9f9b157: all three configurations rebuilt, SIGNOFF PASS on each, every own check passes; base and ECO figures as run 23; compact figures recorded"
