@@ -139,3 +139,34 @@ and ran the sign-off command on each with ``--record``, then every own check of 
 The compact's faults check planted a wrong north strip in its settings (floorplan check), a Metal5 strap moved one
 row (strap check) and a cut scan enable (scan shift), and each was caught. The base's and ECO revision's figures
 equal run 23's. The compact's became its row in the record.
+
+``make release`` in the same clone, then at commit 18755c9, which adds the compact's recorded figures and the
+integration notes, ran the sign-off command with its release bars on all three configurations against those figures,
+and every own check again. It took 22 minutes (run 42):
+
+.. code-block:: text
+
+   SIGNOFF PASS sultana_mdu: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS sultana_mdu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sultana_mdu_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+Sign-off's DRC runs the kit's main rules (590 rules). Run 43 ran its extra rules once on the compact's GDS of run 38,
+which run 41 rebuilt alike, from a copy of the configuration with ``extra_rules = true``::
+
+   signoff run COPY --only drc --out build/compact/drc_extra
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 948 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x16_c2_bm_bist (the kit's)
+           note: density was not checked
+
+All 862 rules find no marker. The density rules were not run on the compact; they fail on the base for want of fill
+(run 28), which the chip adds.
+
+Not checked
+-----------
+
+- The density rules on the compact's GDS, and fill.
+- A functional change on the compact: the room for one is measured by the floorplan check, not tried.
+- The SRAMs are black boxes in DRC and LVS, and the figures with an SRAM on the path are estimates, as for the base.

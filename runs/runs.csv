@@ -40,3 +40,5 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 39,compact_closing.rst,6_1_final,,,,,,,,"compact views of both modes at three corners: every output within 12 ps of the block, every input within 45 ps (15 over 20 ps, prv_data); make views-check passes"
 40,compact_closing.rst,6_1_final,,,,,,,,"compact power with the workload paced to 588 cycles per CTU: 64.53 mW (129.45 at 258 cycles)"
 41,compact_closing.rst,6_1_final,1.175,0,0.108,0,0,763186,72.5,"make signoff in a clean clone of 9f9b157: all three configurations rebuilt, SIGNOFF PASS on each, every own check passes; base and ECO figures as run 23; compact figures recorded"
+42,compact_closing.rst,6_1_final,1.175,0,0.108,0,0,763186,72.5,"make release in the clone of run 41 at 18755c9: SIGNOFF PASS under the release bars on all three configurations, 31 checks each; every own check passes"
+43,compact_closing.rst,6_1_final,,,,,0,763186,72.5,"DRC with the kit's extra rules on the compact GDS: no marker in 862 rules, 16 minutes"
