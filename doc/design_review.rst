@@ -7,8 +7,8 @@ case, its severity, the fix or the reason for none, and the test or run that cov
 plusargs. Cases 17 to 20 were found while the ECO revision was closed, and cases 21 to 23 by a review of the ECO's plan
 given only the requirements, the specification and the plan. Cases 24 to 31 were found after release 1.0, by a whole
 sign-off run on another machine and by reading the README against the runs. Cases 32 to 37 come from a review of the
-compact derivative's plan, given the requirements, the derivative's outline goals and the plan, and cases 38 to 40
-from the compact's floorplan runs.
+compact derivative's plan, given the requirements, the derivative's outline goals and the plan, and cases 38 to 41
+from the compact's layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +271,10 @@ from the compact's floorplan runs.
      - major
      - Pins at 1.44 um, over the center column only.
      - runs 36 and 37
+   * - 41
+     - On the compact, port buffering in global placement left ``prv_data[106]`` driving its hold register's D pin
+       straight from the pin, so the chip's driver would see the register's load and wire directly.
+     - minor
+     - A scripted ECO stage on the routed database buffers every switching input that reaches logic without a
+       buffer, and routes only the touched nets.
+     - sign-off's electrical check, runs 38 and 41
