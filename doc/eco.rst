@@ -221,3 +221,36 @@ register scene's write of 85 to address 10 reaches no CU of background blocks wi
    * - ``registers``, ``reset``, ``clock_stop``
      - registers, reset, restart
      - pass: no CTU reaches 56 foreground blocks
+
+Compact ECO revision
+--------------------
+
+``sultana_mdu_compact_eco`` carries both changes on the compact derivative, whose base-layer masks are made before
+the changes are decided. Its function is that of the ECO revision above, from the same patched RTL, and its outline,
+pins, modes, port budgets, grid and other targets are the compact's. The change is made on the routed compact by
+metal and vias alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - function
+     - ECO A and ECO B as specified above, ``eco/rtl.patch`` with no change of its own
+   * - outline and targets
+     - the compact's: die at most 2,743,600 um2, core aspect 1.98 to 2.02, 120 MHz, scan shift at 30 MHz on 8 chains,
+       port budgets, IR drop within 3% per rail, signals on Metal1 to Metal5
+   * - cells of the routed compact
+     - none added, removed, moved or resized, fill and filler included
+   * - masks
+     - only metal and via masks change; no TopMetal1 shape and no Metal5 strap moves
+   * - new logic
+     - on spare gates of the compact, with no tie cell added
+   * - new flops
+     - spare flops, already clock sinks and in the scan chains of the compact
+   * - size
+     - at most 400 cells changed by each ECO
+
+The spare cells and the method are in the plan's section on spare cells. The sign-off configuration is
+``signoff/sultana_mdu_compact_eco.toml``. Its frozen start is the routed compact, and it keeps the ports, pins, pin
+order, outline, clock tree, placement and base layers, and every TopMetal1 shape.

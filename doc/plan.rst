@@ -431,6 +431,152 @@ room for about 400 changed cells in the rows that the quadtree engine, the class
 At the design's mean cell size that is about 7,500 um2; the floorplan check asks for twice that, free within the
 middle 90% of those units' cells, since a change must also legalize near them.
 
+Spare cells
+~~~~~~~~~~~
+
+The compact goes on a die whose base-layer masks are made before the functional changes are decided, so it carries
+spare cells, and a later change costs only metal and via masks. A spare is an ordinary cell of the library, placed
+and powered, with every input tied and its output left open. A change rewires spares and leaves every other cell
+where it is.
+
+The mix follows the design's own use of cell functions in the compact's netlist (run 41), leaving out the repair
+buffers, delay cells, antenna diodes and clock gates that a change does not need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells in the design
+     - Spare cell
+     - In each cluster
+   * - inverter
+     - 8,268
+     - ``sg13g2_inv_2``
+     - 2
+   * - buffer
+     - 6,237 (most of them repair)
+     - ``sg13g2_buf_2``
+     - 1
+   * - AND-OR-invert, 2-2 (the design's multiplexers)
+     - 6,124
+     - ``sg13g2_a22oi_1``
+     - 3
+   * - NAND2 (with NAND2B)
+     - 2,030
+     - ``sg13g2_nand2_2``
+     - 1
+   * - OR-AND-invert, 2-1
+     - 1,638
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - NOR2 (with NOR2B)
+     - 1,251
+     - ``sg13g2_nor2_2``
+     - 1
+   * - AND-OR-invert, 2-1 (with A21O)
+     - 1,094
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - XNOR2 and XOR2
+     - 877 and 615
+     - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
+     - 1, taking turns
+   * - NAND3 and MUX2
+     - 448 and 1
+     - ``sg13g2_nand3_1``, ``sg13g2_mux2_1``
+     - 1: three clusters of four a NAND3, the fourth a MUX2
+   * - reset scan flop
+     - 7,282
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - tie low
+     - 1,738 (and 798 tie high)
+     - ``sg13g2_tielo``
+     - 4
+
+The inverters, buffer and two-input gates are of drive 2, since a spare often drives a longer wire than the cell that
+synthesis would have placed. Wider functions (AND4, NAND4, A221OI) are left out: synthesis maps a change onto the
+functions above, and the change's netlist then needs no cell that the clusters lack. Each cluster has 12 gates and one
+flop, 30 gate inputs and the flop's data input on four tie cells, eight inputs a tie at most, since the library's
+fanout limit of 8 holds on every net. A cluster takes about 190 um2 and 25 um of one row.
+
+Amount and spread
+^^^^^^^^^^^^^^^^^
+
+A change may touch up to 400 cells and about 16 flops, and both known changes fall in the quadtree engine, the
+classifier and the command decoder, which the base plan already names as the likely place of a change. Those units'
+registers fill the rows below the fields and the south half of the center column (y up to about 600 um). Clusters
+stand on a regular grid of 80.64 by 79.38 um (168 sites by 21 rows) wherever those units hold at least half of the
+registers in a grid cell, and on every second line of that grid, 161.28 by 158.76 um, in the other logic rows. A grid
+cell that meets a bank, its halo or the neighbor SRAM gets no cluster, so the channels stay free. From the compact's
+layout this gives about 105 dense and 25 sparse clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Dense region
+     - Elsewhere
+   * - clusters
+     - about 105
+     - about 25
+   * - gates and flops
+     - about 1,260 and 105
+     - about 300 and 25
+   * - against a change of 400 cells and 16 flops
+     - 3.1 changes of gates, 6 of flops
+     - 0.75 of gates
+   * - area
+     - about 20,000 um2
+     - about 4,800 um2
+   * - free rows in the region before the spares
+     - 209,922 um2 (floorplan check, run 41)
+     -
+
+The spares add about 25,000 um2, 0.9% of the core, and the floorplan check counts them apart from the design's cells.
+The room for a cell-adding change (twice 400 mean cells free in the units' rows) is still asked for after the spares.
+
+Each new gate of a change takes the nearest free spare of its function. With the dense pitch the farthest point from
+a cluster is 80 um away (40 um on average), 15.5 fF of wire at the slow corner (0.173 fF/um, times 1.12). On a cell
+of drive 2 (2.2 ns/pF at the slow corner) that costs 34 ps, and on an A22OI or O21AI of drive 1 (9 to 11 ns/pF) up to
+150 ps, 75 ps on average. The early-termination recurrence of the compact has 2.30 ns of setup slack at the slow
+corner (position to position, run 41), and a change of six gate levels on it would spend about 0.5 to 0.9 ns of that.
+
+Clock, scan and ties
+^^^^^^^^^^^^^^^^^^^^
+
+The spares are created after global placement and before detailed placement, so that legalization makes room for
+them among the design's cells. Each spare flop's clock pin joins ``clk`` there, before the clock tree is built, so the
+tree gives it a leaf like any register, and the compact's layout already holds it as a sink. A change that uses it adds
+no sink, and the tree stays as built. The leaves of six of the subtree of the quadtree engine, the classifier and the
+command decoder keep their two spare inputs for a change that adds cells.
+
+A spare flop's data input is tied low, its reset pin joins the nearest net of the reset tree, and its scan enable the
+nearest net of the scan enable tree, each while that net has fewer than eight loads. It goes into the chain that is at
+most one register longer than the shortest, behind its nearest register, never behind a synchronizer's first stage.
+After reset it holds 0, in shift mode it shifts like any register, and in functional mode its output reaches only
+the next scan input, so it changes no function.
+
+The spare gates and tie cells are marked don't-touch, so that repair neither sizes them nor buffers their tie nets.
+The flops are left free, since the clock tree builder stops on a don't-touch sink.
+
+Dead cones
+^^^^^^^^^^
+
+A change can leave logic dead. Such a cone stays placed and connected inside itself. Every input of it that a live
+net drove is moved to an existing tie output with fewer than eight loads, so the live net loses the load and the cone
+holds still. No cell is removed, so the base layers stay as they were.
+
+Metal-only change
+^^^^^^^^^^^^^^^^^
+
+The change is made on the routed compact by a script, as for the ECO revision, but with no cell added, moved or
+resized. The patched RTL is synthesized with only the spare functions allowed. Its nets are matched to the compact's by
+random-pattern signatures, and only the cones that have no match are built. Each new gate takes a free spare of its
+function nearest to the mean of the pins that it connects to, the gates of the longest paths first. Each new register
+takes a spare flop. The touched nets alone are routed again on Metal1 to Metal5. Timing is closed by the choice of
+spares and by routing, and no repair sizes or buffers anything.
+
 Extraction corners
 ~~~~~~~~~~~~~~~~~~
 
