@@ -8,7 +8,8 @@ plusargs. Cases 17 to 20 were found while the ECO revision was closed, and cases
 given only the requirements, the specification and the plan. Cases 24 to 31 were found after release 1.0, by a whole
 sign-off run on another machine and by reading the README against the runs. Cases 32 to 37 come from a review of the
 compact derivative's plan, given the requirements, the derivative's outline goals and the plan, and cases 38 to 41
-from the compact's layout runs.
+from the compact's layout runs. Cases 42 to 50 come from a review of the spare cell plan for the metal-only change on
+the compact, given the requirements, the change's goals, the specification and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,59 @@ from the compact's layout runs.
      - A scripted ECO stage on the routed database buffers every switching input that reaches logic without a
        buffer, and routes only the touched nets.
      - sign-off's electrical check, runs 38 and 41
+   * - 42
+     - The plan costed ECO A on the recurrence at six gate levels and 0.5 to 0.9 ns against 2.30 ns of slack. The
+       record register has only 1.59 ns from ``position``, and ECO A's cone, repaired freely on the base, put 19 cells
+       in series there and left 0.28 ns; spread over spares without sizing it will likely miss.
+     - serious
+     - The plan budgets from that path and names the order of attempts: spares for the worst paths first, the
+       change's structure off the recurrence, then a denser spare field.
+     - path reports of the metal-only runs
+   * - 43
+     - With 12 gates a cluster, ECO A's mapping (about 70 NAND2 and 70 NOR2 once its AND4, NAND4 and OR2 are built from
+       two-input gates) used most of the block's 93 of each, and the last A22OI, NAND3 and MUX2 needed lay 377 to
+       668 um from the recurrence.
+     - serious
+     - 24 gates a cluster, with the mix counted in two-input equivalents: 312 NAND2, 234 NOR2 and 468 A22OI in the
+       likely units' rows.
+     - spare stage's counts, metal-only runs
+   * - 44
+     - The plan's 105 dense and 25 sparse clusters came from 60 um bins. The grid rule itself gives 93, and a cluster
+       was 212 um2, not 190.
+     - minor
+     - Figures taken from the spare stage's own output on the compact's placement: 93 clusters, 391 um2 each.
+     - spare stage log
+   * - 45
+     - No cell of the mix can mend hold. A new path between spare flops on different leaves (``t_eco`` to
+       ``walk_t_eco``) can need 0.30 ns at the fast corner against 0.20 ns of data.
+     - serious
+     - A delay cell in every cluster, inserted by rewiring ahead of a missing endpoint.
+     - hold at the fast corner on the metal-only revision
+   * - 46
+     - Antenna repair adds diodes, which a metal-only change can't. A rerouted spare net of 300 um on an A22OI input
+       passes the cumulative ratio of 200.
+     - serious
+     - Two spare diodes in every cluster, tied like the other inputs.
+     - antenna check of the metal-only revision
+   * - 47
+     - ``T_ECO`` and its copy reset to 127, and the only spare flop resets to 0.
+     - minor
+     - Stored inverted, with inverters at D and Q, as synthesis maps every register that resets to 1.
+     - equivalence of the metal-only revision
+   * - 48
+     - The spare flop's reset could join one of the synchronizer's own reset nets, which carry the raw port, and break
+       the reset crossing.
+     - minor
+     - Only nets of the synchronized reset serve.
+     - sign-off's crossings check on the compact
+   * - 49
+     - Tying every input of a dead register would cut its clock and its chain.
+     - minor
+     - A dead register keeps its clock, reset, scan and enable pins; only its data input is tied. These changes leave
+       no dead register.
+     - metal-only script's log
+   * - 50
+     - The inverter share of the mix counted the clock tree's inverters.
+     - minor
+     - The mix counts logic cells only.
+     - plan

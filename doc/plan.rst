@@ -436,44 +436,42 @@ Spare cells
 
 The compact goes on a die whose base-layer masks are made before the functional changes are decided, so it carries
 spare cells, and a later change costs only metal and via masks. A spare is an ordinary cell of the library, placed
-and powered, with every input tied and its output left open. A change rewires spares and leaves every other cell
+and powered, with every input tied low and its output left open. A change rewires spares and leaves every other cell
 where it is.
 
-The mix follows the design's own use of cell functions in the compact's netlist (run 41), leaving out the repair
-buffers, delay cells, antenna diodes and clock gates that a change does not need:
+The mix follows the design's own use of logic functions in the compact's netlist (run 41). The clock tree's inverters,
+repair buffers, delay cells and antenna diodes are left out of the count, and the wider functions that the spares lack
+are counted as the two-input gates that build them (an AND4 as three NAND2 and NOR2, an A21O as an A21OI and an
+inverter):
 
 .. list-table::
    :header-rows: 1
 
    * - Function
-     - Cells in the design
+     - Logic use, equivalent cells
      - Spare cell
      - In each cluster
    * - inverter
-     - 8,268
+     - about 7,300 and one for each B input and A21O
      - ``sg13g2_inv_2``
-     - 2
-   * - buffer
-     - 6,237 (most of them repair)
-     - ``sg13g2_buf_2``
-     - 1
-   * - AND-OR-invert, 2-2 (the design's multiplexers)
-     - 6,124
+     - 5
+   * - AND-OR-invert 2-2 (the design's multiplexers, and A221OI)
+     - about 6,500
      - ``sg13g2_a22oi_1``
-     - 3
-   * - NAND2 (with NAND2B)
-     - 2,030
+     - 6
+   * - NAND2 (NAND2B, AND2, NAND4, AND4)
+     - about 3,050
      - ``sg13g2_nand2_2``
-     - 1
-   * - OR-AND-invert, 2-1
+     - 4
+   * - NOR2 (NOR2B, OR2, NOR3, NOR4)
+     - about 2,100
+     - ``sg13g2_nor2_2``
+     - 3
+   * - OR-AND-invert 2-1
      - 1,638
      - ``sg13g2_o21ai_1``
-     - 1
-   * - NOR2 (with NOR2B)
-     - 1,251
-     - ``sg13g2_nor2_2``
-     - 1
-   * - AND-OR-invert, 2-1 (with A21O)
+     - 2
+   * - AND-OR-invert 2-1 (A21O)
      - 1,094
      - ``sg13g2_a21oi_1``
      - 1
@@ -482,9 +480,21 @@ buffers, delay cells, antenna diodes and clock gates that a change does not need
      - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
      - 1, taking turns
    * - NAND3 and MUX2
-     - 448 and 1
+     - 494 and 1
      - ``sg13g2_nand3_1``, ``sg13g2_mux2_1``
-     - 1: three clusters of four a NAND3, the fourth a MUX2
+     - 1, taking turns
+   * - buffer
+     - (repair)
+     - ``sg13g2_buf_2``
+     - 1
+   * - delay cell, for hold
+     - 706 (repair)
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+   * - antenna diode
+     - 98 (repair)
+     - ``sg13g2_antennanp``
+     - 2
    * - reset scan flop
      - 7,282
      - ``sg13g2_sdfrbpq_1``
@@ -492,55 +502,72 @@ buffers, delay cells, antenna diodes and clock gates that a change does not need
    * - tie low
      - 1,738 (and 798 tie high)
      - ``sg13g2_tielo``
-     - 4
+     - 8
 
 The inverters, buffer and two-input gates are of drive 2, since a spare often drives a longer wire than the cell that
-synthesis would have placed. Wider functions (AND4, NAND4, A221OI) are left out: synthesis maps a change onto the
-functions above, and the change's netlist then needs no cell that the clusters lack. Each cluster has 12 gates and one
-flop, 30 gate inputs and the flop's data input on four tie cells, eight inputs a tie at most, since the library's
-fanout limit of 8 holds on every net. A cluster takes about 190 um2 and 25 um of one row.
+synthesis would have placed. A change is synthesized onto these functions alone, so its netlist needs no cell that the
+clusters lack. The only spare flop resets to 0, as do all of the design's flops: a register that resets to 1 (``T_ECO``
+and its copy in the walk) is stored inverted, with an inverter at D and at Q, and an enabled register takes its hold
+multiplexer from the gates. A cluster has 24 gates, a delay cell, two diodes and a flop, whose 59 inputs sit on eight tie
+cells of at most eight loads each, since the library's fanout limit of 8 holds on every net. It takes 391 um2, about
+103 um of one row.
 
 Amount and spread
 ^^^^^^^^^^^^^^^^^
 
 A change may touch up to 400 cells and about 16 flops, and both known changes fall in the quadtree engine, the
 classifier and the command decoder, which the base plan already names as the likely place of a change. Those units'
-registers fill the rows below the fields and the south half of the center column (y up to about 600 um). Clusters
-stand on a regular grid of 80.64 by 79.38 um (168 sites by 21 rows) wherever those units hold at least half of the
-registers in a grid cell, and on every second line of that grid, 161.28 by 158.76 um, in the other logic rows. A grid
-cell that meets a bank, its halo or the neighbor SRAM gets no cluster, so the channels stay free. From the compact's
-layout this gives about 105 dense and 25 sparse clusters:
+registers fill the rows below the fields and the south half of the center column (y up to about 600 um). Clusters stand
+on a regular grid of 80.64 by 79.38 um (168 sites by 21 rows) wherever those units hold at least half of the registers
+of a grid cell, and on every second line of that grid, 161.28 by 158.76 um, in the other logic rows. A grid point with
+a bank, its halo, a macro field or a placement blockage within 25 um gets no cluster, so the channels stay free. On the
+compact's global placement this gives 93 clusters:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Dense region
+     - Units of likely changes
      - Elsewhere
    * - clusters
-     - about 105
-     - about 25
+     - 78
+     - 15
    * - gates and flops
-     - about 1,260 and 105
-     - about 300 and 25
-   * - against a change of 400 cells and 16 flops
-     - 3.1 changes of gates, 6 of flops
-     - 0.75 of gates
-   * - area
-     - about 20,000 um2
-     - about 4,800 um2
-   * - free rows in the region before the spares
-     - 209,922 um2 (floorplan check, run 41)
-     -
+     - 1,872 and 78
+     - 360 and 15
+   * - against a change of 400 gates and 16 flops
+     - 4.7 changes of gates, 4.9 of flops
+     - 0.9
+   * - spares of the scarcest two-input function (NOR2)
+     - 234
+     - 45
+   * - area, spares and their ties
+     - 30,500 um2
+     - 5,900 um2
 
-The spares add about 25,000 um2, 0.9% of the core, and the floorplan check counts them apart from the design's cells.
+The spares take 36,359 um2, 1.4% of the core, and the floorplan check counts them apart from the design's cells.
 The room for a cell-adding change (twice 400 mean cells free in the units' rows) is still asked for after the spares.
 
-Each new gate of a change takes the nearest free spare of its function. With the dense pitch the farthest point from
-a cluster is 80 um away (40 um on average), 15.5 fF of wire at the slow corner (0.173 fF/um, times 1.12). On a cell
-of drive 2 (2.2 ns/pF at the slow corner) that costs 34 ps, and on an A22OI or O21AI of drive 1 (9 to 11 ns/pF) up to
-150 ps, 75 ps on average. The early-termination recurrence of the compact has 2.30 ns of setup slack at the slow
-corner (position to position, run 41), and a change of six gate levels on it would spend about 0.5 to 0.9 ns of that.
+Timing
+^^^^^^
+
+Each new gate of a change takes a free spare of its function near the mean of the pins that it connects to. With the
+dense pitch the farthest point from a cluster is 80 um away (40 um on average), 15.5 fF of wire at the slow corner
+(0.173 fF/um, times 1.12). On a cell of drive 2 (2.2 to 5 ns/pF at the slow corner) that costs 35 to 80 ps, and on an
+A22OI or O21AI of drive 1 (9 to 11 ns/pF) up to 170 ps. A change that takes 80 NAND2 near one spot reaches about 20
+clusters, some 200 um away, where one connection costs up to 0.35 ns on a gate of drive 1.
+
+The early-termination recurrence is what a change on the quadtree engine must meet. In the compact it has 2.30 ns of
+setup slack from position to position and 1.59 ns from position to the record register (run 41). ECO A, mapped and
+repaired freely on the base, put 19 of its cells in series on that path and left 0.28 ns. Without sizing or buffers,
+and with its cells spread over the clusters, the same cone is likely to miss by some tenths of a nanosecond, so the
+mapping is judged on its path reports, in this order of attempts: spares chosen for the worst paths first, near their
+fixed pins; the change's structure kept off the recurrence where the ECO note allows; and a denser spare field over the
+quadtree engine's rows, which redoes the compact's layout.
+
+Hold on a new path between spare flops, which can sit on different leaves with up to 150 ps of skew, is met with the
+cluster's delay cell, inserted by rewiring ahead of the endpoint. A rerouted net that breaks the antenna rule takes a
+spare diode of its cluster, since the change can't add one.
 
 Clock, scan and ties
 ^^^^^^^^^^^^^^^^^^^^
@@ -551,21 +578,23 @@ tree gives it a leaf like any register, and the compact's layout already holds i
 no sink, and the tree stays as built. The leaves of six of the subtree of the quadtree engine, the classifier and the
 command decoder keep their two spare inputs for a change that adds cells.
 
-A spare flop's data input is tied low, its reset pin joins the nearest net of the reset tree, and its scan enable the
-nearest net of the scan enable tree, each while that net has fewer than eight loads. It goes into the chain that is at
-most one register longer than the shortest, behind its nearest register, never behind a synchronizer's first stage.
-After reset it holds 0, in shift mode it shifts like any register, and in functional mode its output reaches only
-the next scan input, so it changes no function.
+A spare flop's data input is tied low. Its reset pin joins the nearest net of the synchronized reset tree, and its scan
+enable the nearest net of the scan enable tree, each while that net has fewer than eight loads. The synchronizer's own
+reset nets carry the raw port and are never used. The flop goes into the chain that is at most one register longer than
+the shortest, behind its nearest register, never behind a synchronizer stage. After reset it holds 0, in shift mode it
+shifts like any register, and in functional mode its output reaches only the next scan input, so it changes no
+function.
 
-The spare gates and tie cells are marked don't-touch, so that repair neither sizes them nor buffers their tie nets.
-The flops are left free, since the clock tree builder stops on a don't-touch sink.
+The spare gates, diodes and tie cells and the tie nets are marked don't-touch, so that repair neither sizes nor removes
+them nor buffers their tie nets. The flops are left free, since the clock tree builder stops on a don't-touch sink.
 
 Dead cones
 ^^^^^^^^^^
 
-A change can leave logic dead. Such a cone stays placed and connected inside itself. Every input of it that a live
-net drove is moved to an existing tie output with fewer than eight loads, so the live net loses the load and the cone
-holds still. No cell is removed, so the base layers stay as they were.
+A change can leave logic dead. Such a cone stays placed and wired inside itself. Each input of a dead gate that a live
+net drove moves to an existing tie output with fewer than eight loads, so the live net loses the load and the cone holds
+still. A dead register would keep its clock, reset, scan and enable pins, so that it stays a sink and in its chain, and
+only its data input would be tied. No cell is removed, so the base layers stay as they were.
 
 Metal-only change
 ^^^^^^^^^^^^^^^^^
@@ -573,9 +602,9 @@ Metal-only change
 The change is made on the routed compact by a script, as for the ECO revision, but with no cell added, moved or
 resized. The patched RTL is synthesized with only the spare functions allowed. Its nets are matched to the compact's by
 random-pattern signatures, and only the cones that have no match are built. Each new gate takes a free spare of its
-function nearest to the mean of the pins that it connects to, the gates of the longest paths first. Each new register
-takes a spare flop. The touched nets alone are routed again on Metal1 to Metal5. Timing is closed by the choice of
-spares and by routing, and no repair sizes or buffers anything.
+function nearest to the mean of the pins that it connects to, the gates with the longest connections first. Each new
+register takes a spare flop. The touched nets alone are routed again on Metal2 to Metal5, and no repair sizes or
+buffers anything.
 
 Extraction corners
 ~~~~~~~~~~~~~~~~~~
