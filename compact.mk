@@ -5,7 +5,7 @@
 COMPACT_OUT := build/compact
 COMPACT_FLOW_OUT := $(COMPACT_OUT)/flow
 COMPACT_LIMITS := signoff/sultana_mdu_compact.limits.toml
-COMPACT_SETTINGS := flow/compact.tcl flow/compact_stage.tcl
+COMPACT_SETTINGS := flow/compact.tcl flow/spares.tcl flow/compact_stage.tcl
 COMPACT_ENTRY := flow/compact_stage.tcl
 COMPACT_PLACED := $(COMPACT_FLOW_OUT)/3_2_detail_place
 COMPACT_FINAL := $(COMPACT_FLOW_OUT)/6_1_final

@@ -12,21 +12,59 @@ set north_pin_pitch 1.44                      ;# three Metal4 tracks; 520 pins s
 # over the fields' strips too. A higher target lets logic gather where its nets are.
 set placement_density 0.72
 
-# SPARE CELLS
-# Clusters of spare gates and a spare flop on a grid, at full pitch where the quadtree engine, the classifier and the
-# command decoder hold half the registers, at double pitch elsewhere.
-set spare_pitch_sites 168                     ;# 80.64 um
-set spare_pitch_rows 21                       ;# 79.38 um
-set spare_min_registers 4                     ;# fewer registers: no logic rows worth a cluster
-set spare_cluster_reach 25.0                  ;# um kept clear of macros, fields and blockages round a grid point
-set spare_gates {
-  sg13g2_inv_2 5 sg13g2_buf_2 1 sg13g2_a22oi_1 6 sg13g2_nand2_2 4 sg13g2_nor2_2 3 sg13g2_o21ai_1 2 sg13g2_a21oi_1 1
-  sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 2
+# PORT BUFFERS
+# The first placement's repair buffers some long input nets, those of the farthest prv_data hold registers and at
+# times rst_n, and port buffering skips an input whose only loads are buffers. The next placement may drop such a
+# repair buffer, as it did on prv_data[106], so these are removed before the ports are buffered. A chain of two
+# repair buffers takes two passes.
+if {[info commands buffer_ports_plain] eq ""} {
+  rename buffer_ports buffer_ports_plain
 }
-set spare_turns {{sg13g2_xnor2_1 sg13g2_xor2_1} {sg13g2_nand3_1 sg13g2_mux2_1}}
-set spare_flop sg13g2_sdfrbpq_1
-set spare_tie sg13g2_tielo
-set spare_tie_loads 8                         ;# the library's fanout limit
+proc buffer_ports {args} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set repair_buffers {}
+    foreach port [$block getBTerms] {
+      set net [$port getNet]
+      if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
+      set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+      set masters [lmap inst $loads { [$inst getMaster] getName }]
+      if {![llength $loads] || [lsearch -not -regexp $masters {^sg13g2_buf_}] >= 0} continue
+      foreach inst $loads {
+        puts "PORTS [$port getName]: repair buffer [$inst getName] removed"
+        dict set repair_buffers [$inst getName] [sta::find_instance [$inst getName]]
+      }
+    }
+    if {![dict size $repair_buffers]} break    ;# remove_buffers without instances would take every buffer
+    set count [llength [$block getInsts]]
+    remove_buffers [dict values $repair_buffers]
+    if {[llength [$block getInsts]] != $count - [dict size $repair_buffers]} {
+      error "[dict size $repair_buffers] repair buffers on inputs, [expr {$count - [llength [$block getInsts]]}] removed"
+    }
+    incr removed [dict size $repair_buffers]
+  }
+  puts "PORTS $removed repair buffers removed from inputs"
+  buffer_ports_plain {*}$args
+}
+
+# ANTENNAS AFTER REPAIR
+# Repair at global route resizes port buffers into delay cells after the antennas were repaired, and the incremental
+# route that follows can break the rule again on a long port net (cur_data[79] with 219 against 200). The compact
+# repairs antennas once more before the stage ends.
+if {[info commands run_hook] ne "" && [info commands run_hook_plain] eq ""} {
+  rename run_hook run_hook_plain
+  proc run_hook {name} {
+    if {$name eq "global_route"} {
+      repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+      check_antennas
+    }
+    run_hook_plain $name
+  }
+}
+
+# SPARE CELLS
+source flow/spares.tcl
 
 # PARASITICS
 # The compact reads sign-off's extraction corners, maximum RC at the slow corner and minimum RC at the fast one, which

@@ -186,12 +186,12 @@ foreach point $clusters {
       set pin [$mterm getName]
       if {$master eq $spare_flop && $pin ne "D"} continue
       if {$tie_loads == $spare_tie_loads} {
-        set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tie_[llength $ties]]
+        set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tielo_[llength $ties]]
         $tie setOrient $row_orient
         $tie setLocation $cursor $row_y
         $tie setPlacementStatus PLACED
         incr cursor [[$tie getMaster] getWidth]
-        set tie_net [odb::dbNet_create $block ${prefix}_tie_[llength $ties]]
+        set tie_net [odb::dbNet_create $block ${prefix}_low_[llength $ties]]
         [$tie findITerm L_LO] connect $tie_net
         lappend ties $tie
         lappend tie_nets $tie_net

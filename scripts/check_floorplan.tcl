@@ -25,11 +25,16 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set macro_area 0.0
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[regexp {^spare_c\d+_} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    lappend spare_cells $inst
   } elseif {![$master isFiller]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -87,7 +92,57 @@ if {$property eq "NULL"} {
   }
 }
 set placed_utilization [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "NOTE placed utilization %.1f%%, cell area %.0f um2" [expr {100 * $placed_utilization}] $cell_area]
+puts [format "NOTE placed utilization %.1f%%, cell area %.0f um2, spare cells apart" [expr {100 * $placed_utilization}] \
+  $cell_area]
+
+# SPARE CELLS
+# Counted apart from the design's cells. Every cluster keeps its whole mix, used or not, and a spare gate is in use
+# once its output is wired, a spare flop once its data input leaves the tie cells.
+if {[info exists spare_gates]} {
+  set mix {}
+  foreach {master count} $spare_gates {
+    dict incr mix $master $count
+  }
+  set clusters {}
+  set used 0
+  foreach inst $spare_cells {
+    regexp {^(spare_c\d+)_} [$inst getName] -> cluster
+    dict lappend clusters $cluster [[$inst getMaster] getName]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      set driver [[[$inst findITerm D] getNet] getFirstOutput]
+      if {$driver ne "NULL" && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        incr used
+      }
+    } elseif {![string match sg13g2_tie* [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          incr used
+        }
+      }
+    }
+  }
+  set short {}
+  dict for {cluster masters} $clusters {
+    dict for {master count} $mix {
+      if {[llength [lsearch -all -exact $masters $master]] != $count} {
+        lappend short "$cluster $master"
+      }
+    }
+    if {$spare_flop ni $masters} {
+      lappend short "$cluster $spare_flop"
+    }
+  }
+  set text [format "%d spare cells in %d clusters, %.0f um2 (%.1f%% of the core), %d in use" [llength $spare_cells] \
+    [dict size $clusters] $spare_area [expr {100 * $spare_area / $core_area}] $used]
+  if {[dict size $clusters] == 0} {
+    fault "no spare cells"
+  } elseif {[llength $short]} {
+    fault "$text; clusters short of their mix: [lrange $short 0 9]"
+  } else {
+    pass $text
+  }
+}
 
 # MACROS
 # Each channel's banks hold one picture's pixel half: pair 0 above in R0 with its pins down, pair 1 below in MX.

@@ -37,7 +37,7 @@ reason = "the flow platform's Liberty of the 256x64 bank gives A_DOUT a load lim
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+reason = "the scan flops are swapped in after the floorplan and stitched into eight chains after global placement; the spare flops join those chains"
 
 # CROSSINGS
 [[crossing]]
