@@ -3,8 +3,20 @@ set out $::env(FLOW_OUT)
 # LIBRARIES
 # Scan flops are swapped in after the floorplan, and the clock gates come only from the RTL's wrapper.
 set libraries $::env(SLOW_LIB_FILES)
-read_liberty -dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*} \
-  [lindex $libraries 0]
+set dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl*}
+
+# A metal-only change maps onto the spare cells' masters alone.
+if {[info exists ::env(SYNTH_CELLS)]} {
+  set file [open [lindex $libraries 0]]
+  set cells [regexp -all -inline {\ycell\s*\(\s*"?(\w+)"?\s*\)} [read $file]]
+  close $file
+  foreach {match cell} $cells {
+    if {$cell ni $::env(SYNTH_CELLS)} {
+      lappend dont_use $cell
+    }
+  }
+}
+read_liberty -dont_use $dont_use [lindex $libraries 0]
 foreach library [lrange $libraries 1 end] {
   read_liberty $library
 }
