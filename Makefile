@@ -199,6 +199,9 @@ include eco/eco.mk
 # COMPACT DERIVATIVE
 include compact.mk
 
+# COMPACT ECO REVISION
+include compact_eco.mk
+
 # HAND-OFF VIEWS
 # Every configuration, so the rules come after the ECO's and the compact's variables.
 include views.mk
