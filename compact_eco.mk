@@ -151,3 +151,9 @@ SPARE_MAP := doc/spare_map.tsv
 spare-map:
 	$(call need_file,$@,$(COMPACT_ECO_FINAL).def,compact-eco-layout)
 	@python3 scripts/spare_map.py $(COMPACT_ECO_FINAL).def --output $(SPARE_MAP)
+
+# PICTURES
+# The used spares, the tied dead gates and the wires of their nets, with the macros.
+compact-eco-image: export IMAGE_CHANGES := $(COMPACT_ECO_CHANGES)
+compact-eco-image: $(COMPACT_ECO_FINAL).odb
+	$(call run_image,$(COMPACT_ECO_FINAL).def,$(COMPACT_ECO_FLOW_OUT)/changes.png)

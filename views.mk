@@ -22,9 +22,9 @@ export TYP_LIB_FILES
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_C_UNITS := slow 1.12 typ 1 fast 0.88
 
-.PHONY: views views-base views-eco views-compact views-check
+.PHONY: views views-base views-eco views-compact views-compact-eco views-check
 
-views: views-base views-eco views-compact
+views: views-base views-eco views-compact views-compact-eco
 
 views-base: $(FINAL).gds
 	$(call write_revision_views,sultana_mdu,$(FINAL))
@@ -34,6 +34,9 @@ views-eco: $(ECO_FINAL).gds
 
 views-compact: $(COMPACT_FINAL).gds
 	$(call write_revision_views,sultana_mdu_compact,$(COMPACT_FINAL))
+
+views-compact-eco: $(COMPACT_ECO_FINAL).gds
+	$(call write_revision_views,sultana_mdu_compact_eco,$(COMPACT_ECO_FINAL))
 
 # The extraction runs in OpenROAD, as sign-off's does, so that each SPEF is the one that sign-off reads. The layout
 # tool's own extraction of the same DEF came out 1.4% higher in total capacitance, and up to several percent on a net.
@@ -78,6 +81,7 @@ views-check:
 	$(call check_revision_views,sultana_mdu,$(FINAL))
 	$(call check_revision_views,sultana_mdu_eco,$(ECO_FINAL))
 	$(call check_revision_views,sultana_mdu_compact,$(COMPACT_FINAL))
+	$(call check_revision_views,sultana_mdu_compact_eco,$(COMPACT_ECO_FINAL))
 
 # $(1) revision, $(2) final database without its extension, $(3) mode, $(4) corner
 define time_boundary

@@ -9,7 +9,8 @@ given only the requirements, the specification and the plan. Cases 24 to 31 were
 sign-off run on another machine and by reading the README against the runs. Cases 32 to 37 come from a review of the
 compact derivative's plan, given the requirements, the derivative's outline goals and the plan, and cases 38 to 41
 from the compact's layout runs. Cases 42 to 50 come from a review of the spare cell plan for the metal-only change on
-the compact, given the requirements, the change's goals, the specification and the plan.
+the compact, given the requirements, the change's goals, the specification and the plan, and cases 51 to 56 from the runs of the compact
+with spares and of its metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +278,7 @@ the compact, given the requirements, the change's goals, the specification and t
        straight from the pin, so the chip's driver would see the register's load and wire directly.
      - minor
      - A scripted ECO stage on the routed database buffers every switching input that reaches logic without a
-       buffer, and routes only the touched nets.
+       buffer, and routes only the touched nets. The cause is fixed since (case 51), and the stage stays as a guard.
      - sign-off's electrical check, runs 38 and 41
    * - 42
      - The plan costed ECO A on the recurrence at six gate levels and 0.5 to 0.9 ns against 2.30 ns of slack. The
@@ -335,3 +336,43 @@ the compact, given the requirements, the change's goals, the specification and t
      - minor
      - The mix counts logic cells only.
      - plan
+   * - 51
+     - The compact's first placement put repair buffers as the only load of 19 ``prv_data`` inputs, and port buffering
+       skips an input whose loads are all buffers (413 port buffers against 432). The next placement removed one of
+       them again, which left ``prv_data[106]`` on its register (case 41).
+     - minor
+     - Before the ports are buffered, the compact's settings remove every buffer that is the only load of an input:
+       432 port buffers, and the guard stage adds none.
+     - sign-off's electrical check, runs 45 and 46
+   * - 52
+     - Hold repair at global route sizes a port buffer into a delay cell after that stage's antenna repair, and the
+       incremental route breaks the rule on ``cur_data[79]`` (219 against 200).
+     - minor
+     - The compact repairs antennas again at the end of that stage.
+     - the stage's antenna check, run 46
+   * - 53
+     - A tie cell and its net both named ``spare_c000_tie_0`` made the routed netlist unreadable to sign-off's netlist
+       checks and left 744 nets without parasitics.
+     - serious
+     - Tie cells ``spare_cNNN_tielo_N``, their nets ``spare_cNNN_low_N``.
+     - sign-off, run 46
+   * - 54
+     - Copying ECO A's cone up to the registers rebuilt the walk's next-node logic from spares: 25 new gates in
+       series on the recurrence, setup -25.0 ns.
+     - serious
+     - The script finds the base net that the change alters (the stop decision) and moves only its loads to the
+       patched function: -19.3 ns.
+     - runs 47 and 48
+   * - 55
+     - Synthesis onto all spare functions used 46 of the 47 NAND3 spares, which stand in every second cluster only,
+       some 1.5 mm from their place.
+     - serious
+     - The change is synthesized without NAND3 and MUX2, and spares are taken for the longest chains first:
+       -5.8 ns. The recurrence still misses; listed in the pending list.
+     - runs 49 and 50
+   * - 56
+     - The metal-only script matched a new load to the net of input pin ``cmd_data[6]`` itself, so the pin met logic
+       without its port buffer.
+     - minor
+     - An input port's own net is never a match; the net behind its port buffer is.
+     - sign-off's electrical check on the compact ECO revision

@@ -19,9 +19,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# An input port's own net is left out, so that a new load joins the net behind its port buffer.
 set base_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  if {[llength [lmap port [$net getBTerms] { if {[$port getIoType] eq "INPUT"} { set port } else continue }]]} continue
   dict lappend base_nets [net_signature $net] $net
 }
 

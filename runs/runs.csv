@@ -42,3 +42,11 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 41,compact_closing.rst,6_1_final,1.175,0,0.108,0,0,763186,72.5,"make signoff in a clean clone of 9f9b157: all three configurations rebuilt, SIGNOFF PASS on each, every own check passes; base and ECO figures as run 23; compact figures recorded"
 42,compact_closing.rst,6_1_final,1.175,0,0.108,0,0,763186,72.5,"make release in the clone of run 41 at 18755c9: SIGNOFF PASS under the release bars on all three configurations, 31 checks each; every own check passes"
 43,compact_closing.rst,6_1_final,,,,,0,763186,72.5,"DRC with the kit's extra rules on the compact GDS: no marker in 862 rules, 16 minutes"
+44,compact_spares.rst,5_1_global_route,0.31,0,0.15,0,,,74.0,"compact with 93 spare clusters (3,348 cells, 36,359 um2) placed after global placement; global route stops on the antenna rule at prv_data[107], an input without a port buffer"
+45,compact_spares.rst,5_1_global_route,,,,0,,,74.0,"port buffering fixed at its cause (repair buffers removed from inputs first): 432 port buffers as in the base; global route stops on the antenna rule at cur_data[79] after hold repair"
+46,compact_spares.rst,6_1_final,1.167,0,0.052,0,0,803044,72.6,"antennas repaired again after global-route repair; SIGNOFF PASS on the compact with spares, recorded; every own check passes; utilization with spares 74.0%"
+47,compact_metal_eco.rst,6_1_final,-25.01,-410.90,0.06,0,0,803044,72.6,"metal-only change, cones copied up to the registers: 400 cells, the walk's next-node logic rebuilt from spares, 46 of 47 NAND3 spares used"
+48,compact_metal_eco.rst,6_1_final,-19.33,-457.88,0.06,0,0,803044,72.6,"splice point at the stop decision mends 17 of 19 endpoints; 347 cells; 20 new gates left on the recurrence"
+49,compact_metal_eco.rst,6_1_final,-5.76,-135.87,0.06,0,0,803044,72.6,"synthesis without NAND3 and MUX2, spares for the longest chains first; 409 cells"
+50,compact_metal_eco.rst,6_1_final,-5.53,-130.58,0.06,0,0,803044,72.6,"three refinement passes; sign-off setup -5.58 ns, and cmd_data[6] met logic without its port buffer"
+51,compact_metal_eco.rst,6_1_final,-4.90,-108.18,0.05,0,0,803044,72.6,"input port nets never matched; SIGNOFF OPEN with the setup row alone (-4.90 ns), frozen figures 0, equivalence proved, XOR of the base layers empty"

@@ -18,20 +18,37 @@ sultana_mdu,wire_length_um,3.15569e+06
 sultana_mdu_compact,bench_ctu_cycles,258
 sultana_mdu_compact,bench_lanes,16
 sultana_mdu_compact,bench_latency_cycles,95
-sultana_mdu_compact,cell_area_um2,763186
+sultana_mdu_compact,cell_area_um2,803044
 sultana_mdu_compact,core_area_um2,2.6585e+06
 sultana_mdu_compact,core_aspect,2.0001
 sultana_mdu_compact,ctu_cycles_over_plan,2
 sultana_mdu_compact,die_area_um2,2.73449e+06
 sultana_mdu_compact,excepted_endpoints,0
 sultana_mdu_compact,exceptions,4
-sultana_mdu_compact,hold_slack_ns,0.107782
+sultana_mdu_compact,hold_slack_ns,0.051903
 sultana_mdu_compact,period_ns,8.333
-sultana_mdu_compact,power_mw,129.454
-sultana_mdu_compact,setup_slack_ns,1.175
+sultana_mdu_compact,power_mw,131.671
+sultana_mdu_compact,setup_slack_ns,1.16722
 sultana_mdu_compact,synth_cells,29974
-sultana_mdu_compact,timed_endpoints,45942
-sultana_mdu_compact,wire_length_um,2.96512e+06
+sultana_mdu_compact,timed_endpoints,46314
+sultana_mdu_compact,wire_length_um,3.02336e+06
+sultana_mdu_compact_eco,bench_ctu_cycles,258
+sultana_mdu_compact_eco,bench_lanes,16
+sultana_mdu_compact_eco,bench_latency_cycles,95
+sultana_mdu_compact_eco,cell_area_um2,803044
+sultana_mdu_compact_eco,core_area_um2,2.6585e+06
+sultana_mdu_compact_eco,core_aspect,2.0001
+sultana_mdu_compact_eco,ctu_cycles_over_plan,2
+sultana_mdu_compact_eco,die_area_um2,2.73449e+06
+sultana_mdu_compact_eco,excepted_endpoints,0
+sultana_mdu_compact_eco,exceptions,4
+sultana_mdu_compact_eco,hold_slack_ns,0.050329
+sultana_mdu_compact_eco,period_ns,8.333
+sultana_mdu_compact_eco,power_mw,131.744
+sultana_mdu_compact_eco,setup_slack_ns,-4.90078
+sultana_mdu_compact_eco,synth_cells,32717
+sultana_mdu_compact_eco,timed_endpoints,46362
+sultana_mdu_compact_eco,wire_length_um,3.151e+06
 sultana_mdu_eco,bench_ctu_cycles,258
 sultana_mdu_eco,bench_lanes,16
 sultana_mdu_eco,bench_latency_cycles,95

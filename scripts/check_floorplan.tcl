@@ -129,7 +129,8 @@ if {[info exists spare_gates]} {
         lappend short "$cluster $master"
       }
     }
-    if {$spare_flop ni $masters} {
+    # Repair may size a spare flop, which is left free for the clock tree builder.
+    if {[lsearch -glob $masters [regsub {_\d+$} $spare_flop {}]_*] < 0} {
       lappend short "$cluster $spare_flop"
     }
   }

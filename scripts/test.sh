@@ -34,6 +34,7 @@ step compact-bench make compact-bench
 step compact-flow make compact-place
 step compact-early make compact-early
 step compact-floorplan make compact-check-floorplan
+step compact-eco-bench make compact-eco-bench
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

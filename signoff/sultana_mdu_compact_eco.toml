@@ -62,3 +62,18 @@ reason = "in test mode the tester drives the reset directly, past the synchroniz
 scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "set by the tester before a test and held through it; both are low in functional use"
+
+# FAULTS
+[[fault]]
+name = "compact_eco_cell_moved"
+build = "python3 tests/faults/gds_cell_moved.py build/compact_eco/flow/6_1_final.gds build/compact_eco/flow/6_1_final.gds --top sultana_mdu"
+command = "make compact-eco-check-xor"
+says = "GDS XOR: FAIL"
+needs = ["build/compact/flow/6_1_final.gds", "build/compact_eco/flow/6_1_final.gds"]
+
+[[fault]]
+name = "compact_eco_strap_moved"
+build = "python3 tests/faults/strap_moved.py build/compact_eco/flow/6_1_final.def"
+command = "make compact-eco-check-grid"
+says = "GRID CHECK FAIL"
+needs = ["build/compact/flow/6_1_final.def", "build/compact_eco/flow/6_1_final.def"]
