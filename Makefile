@@ -217,6 +217,10 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check
 
+COMPACT_ECO_SIGNOFF = signoff run signoff/sultana_mdu_compact_eco.toml -j $(THREADS) \
+  --out $(SIGNOFF_OUT)/sultana_mdu_compact_eco $(SIGNOFF_FLAGS) || status=1;
+COMPACT_ECO_RELEASE_NOTE := echo "sultana_mdu_compact_eco: open item in signoff/pending, no release run";
+
 signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds
 	@status=0; \
 	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu $(SIGNOFF_FLAGS) || status=1; \
@@ -228,9 +232,7 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL)
 	signoff run signoff/sultana_mdu_compact.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_compact $(SIGNOFF_FLAGS) \
 	  || status=1; \
 	$(MAKE) --no-print-directory compact-own-checks || { echo "compact-own-checks: FAIL"; status=1; }; \
-	$(if $(filter --release,$(SIGNOFF_FLAGS)),echo "sultana_mdu_compact_eco: open items in signoff/pending, no release run";,\
-	signoff run signoff/sultana_mdu_compact_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_compact_eco \
-	  $(SIGNOFF_FLAGS) || status=1;) \
+	$(if $(filter --release,$(SIGNOFF_FLAGS)),$(COMPACT_ECO_RELEASE_NOTE),$(COMPACT_ECO_SIGNOFF)) \
 	$(MAKE) --no-print-directory compact-eco-own-checks || { echo "compact-eco-own-checks: FAIL"; status=1; }; \
 	exit $$status
 

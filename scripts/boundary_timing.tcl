@@ -11,9 +11,22 @@ proc timing_checks {} {
 }
 
 proc require_parasitics {} {
+  # A spare gate's open output, or a dead gate's output that drives nothing, has no wire and so no parasitics;
+  # every other driver must.
+  set open_outputs 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+        incr open_outputs
+      }
+    }
+  }
   with_output_to_variable text { report_parasitic_annotation }
-  if {![regexp {Found 0 unannotated} $text] || ![regexp {Found 0 partially} $text]} {
-    error "the SPEF does not cover every net: [string trim $text]"
+  if {![regexp {Found (\d+) unannotated} $text -> unannotated] || $unannotated != $open_outputs
+      || ![regexp {Found 0 partially} $text]} {
+    error "the SPEF does not cover every net ($open_outputs open outputs): [string trim $text]"
   }
 }
 
