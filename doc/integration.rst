@@ -439,8 +439,9 @@ Compact derivative
 
 The compact derivative (``sultana_mdu_compact``) is the base RTL in a smaller outline for a die with less room. Its
 cell is still called ``sultana_mdu``, and its function, ports, modes, budgets and test structures are the base's. It
-has no ECO. The chip handles it as the base, with the outline, pins and figures below. Run 38 made its layout and
-sign-off run, run 39 its views and their boundary timing, and run 40 its power at the application's rate.
+carries 93 clusters of spare cells for a later change by metal alone (3,348 cells, 1.4% of the core). The chip
+handles it as the base, with the outline, pins and figures below. Run 46 made its layout with the spares and its
+sign-off run; the views and their boundary timing are of the same layout (run 52).
 
 The die is 2326.08 by 1175.58 um (2,734,493 um2, 70% of the base's), still 2:1 with the long edges north and south.
 Every signal pin is a Metal4 rectangle of 0.2 by 0.72 um on the die edge, in the base's order. The north pins stand
@@ -487,40 +488,64 @@ outside the block) at that pitch. The supply pins are TopMetal1 straps the full 
      - Base
      - Run
    * - setup, slow corner, ``func``
-     - +1.175 ns
+     - +1.167 ns
      - +1.153 ns
-     - 38
+     - 46
    * - hold, fast corner, both modes
-     - +0.108 ns
+     - +0.052 ns
      - +0.032 ns
-     - 38
+     - 46
    * - power, CTUs back to back (one every 258 cycles)
-     - 129.5 mW
+     - 131.7 mW
      - 131.0 mW
-     - 38
+     - 46
    * - power at the application's rate (one CTU every 588 cycles)
-     - 64.5 mW
+     - 66.5 mW
      - 65.6 mW
-     - 40
-   * - static drop, ``VDD`` and ``VSS``
-     - 0.110% (1.32 mV), 0.115% (1.38 mV)
-     - 0.09%, 0.11%
-     - 38
+     - 52
+   * - static drop, worst rail
+     - 0.157% (1.88 mV)
+     - 0.11%
+     - 46
    * - clock arrival at the port registers, slow corner, sign-off's figure
-     - 1.30 ns
+     - 1.45 ns
      - 1.41 ns
-     - 38
+     - 46
    * - signal wire
-     - 2.97 m
+     - 3.02 m
      - 3.16 m
-     - 38
+     - 46
 
-The drop of 0.115% stays well inside the block's share of 0.5%, and the chip's analysis draws the block's current at
-these pins as for the base. The Liberty views of both modes at three corners time every output within 12 ps of the
-routed block. The inputs come within 45 ps, 15 of them beyond 20 ps, all ``prv_data`` bits whose nets run from the pin
-to a hold register by a bank in a channel and are held in the view as one capacitance at the pin (run 39). What the
+The drop of 0.157% stays well inside the block's share of 0.5%, and the chip's analysis draws the block's current at
+these pins as for the base. The Liberty views of both modes at three corners time every port within 20 ps of the routed block, the worst
+being ``bgo_ready`` at 19 ps (run 52). With every input on its port buffer since run 45, the ``prv_data`` inputs
+no longer stand out. What the
 chip must do is the base's: fill the block's area and run the density rules, time ``scan_en`` flat, feed every
 TopMetal1 strap from TopMetal2, and face the north edge to the fetch engine.
+
+Compact ECO revision
+--------------------
+
+The compact ECO revision (``sultana_mdu_compact_eco``) carries ECO A and ECO B on the compact, made by metal and vias
+alone on the routed compact: its cells, fill and filler stand as in the compact, at the same sizes, and only the
+masks of Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ. Metal1, TopMetal1, TopMetal2 and every
+layer under Metal1 are the compact's, which the project's XOR of the two GDS files shows (run 51). A die built with
+the compact's base-layer masks therefore takes this revision with a new set of those eight masks.
+
+Its cell is still called ``sultana_mdu``, and outline, pins, supply pins, clock tree and test structures are the
+compact's. Its function is the ECO revision's (register address 10 and record bit 39, see the ECO note). It uses 413
+of the compact's 2,604 spare gates, diodes, delay cells and flops: 345 for ECO A (14 flops) and 68 for ECO B
+(10 flops). The new registers are spare flops that were already sinks of the clock tree and links of the scan chains,
+so the chains, their lengths and the clock insertion are the compact's.
+
+The revision is not signed off: setup misses by 4.90 ns at the slow corner on paths from the quadtree walk's position
+register through ECO A's compare (run 51). It must not be used at 120 MHz as it stands. Hold, IR drop, DRC, LVS,
+equivalence with the patched RTL and the frozen layout pass. Its hand-off views are written like the others
+(run 52: every port within 20 ps of the routed block, as the compact), and its Liberty views carry the failing paths only where they reach a port, which they do not.
+
+The spares that the revision leaves free are listed in ``doc/spare_map.tsv``, one line each: cell, function, place
+and the unit of the 20 nearest registers. ``make spare-map`` writes it from the final layout. Of them, 468 are A22OI,
+375 inverters, 299 NAND2, 226 NOR2 and 68 flops, most of them in the classifier's and the quadtree engine's rows.
 
 Estimates and what was not checked
 ----------------------------------

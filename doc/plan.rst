@@ -606,6 +606,10 @@ function nearest to the mean of the pins that it connects to, the gates with the
 register takes a spare flop. The touched nets alone are routed again on Metal2 to Metal5, and no repair sizes or
 buffers anything.
 
+The runs found one more step necessary: the change is spliced in at the base net that it alters, rather than copied
+up to the registers, so that the walk's next-node logic stays as it is. Even so ECO A missed setup on the recurrence
+by 4.9 ns after three attempts, and the compact ECO revision is open on that alone (see the run records).
+
 Extraction corners
 ~~~~~~~~~~~~~~~~~~
 

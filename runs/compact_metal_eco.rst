@@ -176,6 +176,18 @@ The change adds 128 mm of wire: 74 mm on its own new nets, 4 mm on the spares' n
 moved other nets round the rerouted ones. The spares it uses were placed and powered already, so power rises only by
 the switching of the new logic and the loads that it adds, 0.07 mW at 258 cycles per CTU.
 
+Run 52: paced power and views
+-----------------------------
+
+On the layouts of runs 46 and 51 at commit 517d809, sign-off's power check with the workload paced to 588 cycles per
+CTU gave 66.46 mW for the compact and 66.50 mW for the compact ECO revision, against 64.53 mW for the compact of
+release 1.1 (run 40). The spare flops' clock accounts for most of the 1.9 mW, as at 258 cycles per CTU. ``make views``
+wrote the views of both, and ``make views-check`` passed on all four configurations. Every port of the compact and of
+its ECO revision comes within 20 ps of the routed block, the worst ``bgo_ready`` at 19.1 ps. The view writer's own
+check of the SPEF now takes a driver without a wire (the open outputs of 1,936 spares and 46 gates that the change
+left driving nothing) as covered, and still fails on any other driver that the SPEF misses; it failed on the compact
+ECO revision before it counted the second kind.
+
 What limits it
 --------------
 

@@ -50,3 +50,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 49,compact_metal_eco.rst,6_1_final,-5.76,-135.87,0.06,0,0,803044,72.6,"synthesis without NAND3 and MUX2, spares for the longest chains first; 409 cells"
 50,compact_metal_eco.rst,6_1_final,-5.53,-130.58,0.06,0,0,803044,72.6,"three refinement passes; sign-off setup -5.58 ns, and cmd_data[6] met logic without its port buffer"
 51,compact_metal_eco.rst,6_1_final,-4.90,-108.18,0.05,0,0,803044,72.6,"input port nets never matched; SIGNOFF OPEN with the setup row alone (-4.90 ns), frozen figures 0, equivalence proved, XOR of the base layers empty"
+52,compact_metal_eco.rst,6_1_final,,,,,,,,"layouts of runs 46 and 51 at commit 517d809: power at 588 cycles per CTU 66.46 mW (compact) and 66.50 mW (compact ECO); views of both written, make views-check passes on all four configurations, every compact port within 20 ps"
