@@ -51,3 +51,5 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 50,compact_metal_eco.rst,6_1_final,-5.53,-130.58,0.06,0,0,803044,72.6,"three refinement passes; sign-off setup -5.58 ns, and cmd_data[6] met logic without its port buffer"
 51,compact_metal_eco.rst,6_1_final,-4.90,-108.18,0.05,0,0,803044,72.6,"input port nets never matched; SIGNOFF OPEN with the setup row alone (-4.90 ns), frozen figures 0, equivalence proved, XOR of the base layers empty"
 52,compact_metal_eco.rst,6_1_final,,,,,,,,"layouts of runs 46 and 51 at commit 517d809: power at 588 cycles per CTU 66.46 mW (compact) and 66.50 mW (compact ECO); views of both written, make views-check passes on all four configurations, every compact port within 20 ps"
+53,compact_metal_eco.rst,6_1_final,-4.901,-108.7,0.050,0,0,803044,72.6,"make signoff in a clean clone of 517d809, 49 minutes: all four configurations rebuilt; SIGNOFF PASS on base, ECO and compact, SIGNOFF OPEN on the compact ECO revision with the setup row alone; every own check passes; figures as runs 23, 46 and 51"
+54,compact_metal_eco.rst,6_1_final,1.167,0,0.052,0,0,803044,72.6,"make release in the clone of run 53 at 517d809, 32 minutes: SIGNOFF PASS under the release bars on base, ECO and compact, 31 checks each; no release run for the compact ECO revision, which is open; every own check passes"
