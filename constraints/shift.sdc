@@ -6,9 +6,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST PINS
-# The tester holds both pins high for the whole shift, so only the chains and the reset bypass are timed.
+# The tester sets test_mode high before the first shift and holds it through the whole test, so the reset bypass
+# is timed and the synchronizer is not.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: the tester lowers it for each capture cycle and raises it again for the next shift, at the
+# shift clock. Its input delay below is a tester input's, so the scan enable and test enable pins get setup and hold
+# checks from the port, and the capture cycle's functional paths are timed at this period too.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

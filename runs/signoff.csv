@@ -7,13 +7,13 @@ sultana_mdu,core_area_um2,3.82837e+06
 sultana_mdu,ctu_cycles_over_plan,2
 sultana_mdu,die_area_um2,3.91947e+06
 sultana_mdu,excepted_endpoints,0
-sultana_mdu,exceptions,4
+sultana_mdu,exceptions,3
 sultana_mdu,hold_slack_ns,0.032094
 sultana_mdu,period_ns,8.333
 sultana_mdu,power_mw,131.031
 sultana_mdu,setup_slack_ns,1.15277
 sultana_mdu,synth_cells,29974
-sultana_mdu,timed_endpoints,45942
+sultana_mdu,timed_endpoints,53240
 sultana_mdu,wire_length_um,3.15569e+06
 sultana_mdu_compact,bench_ctu_cycles,258
 sultana_mdu_compact,bench_lanes,16
@@ -24,13 +24,13 @@ sultana_mdu_compact,core_aspect,2.0001
 sultana_mdu_compact,ctu_cycles_over_plan,2
 sultana_mdu_compact,die_area_um2,2.73449e+06
 sultana_mdu_compact,excepted_endpoints,0
-sultana_mdu_compact,exceptions,4
+sultana_mdu_compact,exceptions,3
 sultana_mdu_compact,hold_slack_ns,0.051903
 sultana_mdu_compact,period_ns,8.333
 sultana_mdu_compact,power_mw,131.671
 sultana_mdu_compact,setup_slack_ns,1.16722
 sultana_mdu_compact,synth_cells,29974
-sultana_mdu_compact,timed_endpoints,46314
+sultana_mdu_compact,timed_endpoints,53705
 sultana_mdu_compact,wire_length_um,3.02336e+06
 sultana_mdu_compact_eco,bench_ctu_cycles,258
 sultana_mdu_compact_eco,bench_lanes,16
@@ -41,13 +41,13 @@ sultana_mdu_compact_eco,core_aspect,2.0001
 sultana_mdu_compact_eco,ctu_cycles_over_plan,2
 sultana_mdu_compact_eco,die_area_um2,2.73449e+06
 sultana_mdu_compact_eco,excepted_endpoints,0
-sultana_mdu_compact_eco,exceptions,4
+sultana_mdu_compact_eco,exceptions,3
 sultana_mdu_compact_eco,hold_slack_ns,0.050329
 sultana_mdu_compact_eco,period_ns,8.333
 sultana_mdu_compact_eco,power_mw,131.744
 sultana_mdu_compact_eco,setup_slack_ns,-4.90078
 sultana_mdu_compact_eco,synth_cells,32717
-sultana_mdu_compact_eco,timed_endpoints,46362
+sultana_mdu_compact_eco,timed_endpoints,53753
 sultana_mdu_compact_eco,wire_length_um,3.151e+06
 sultana_mdu_eco,bench_ctu_cycles,258
 sultana_mdu_eco,bench_lanes,16
@@ -57,11 +57,11 @@ sultana_mdu_eco,core_area_um2,3.82837e+06
 sultana_mdu_eco,ctu_cycles_over_plan,2
 sultana_mdu_eco,die_area_um2,3.91947e+06
 sultana_mdu_eco,excepted_endpoints,0
-sultana_mdu_eco,exceptions,4
+sultana_mdu_eco,exceptions,3
 sultana_mdu_eco,hold_slack_ns,0.045808
 sultana_mdu_eco,period_ns,8.333
 sultana_mdu_eco,power_mw,131.228
 sultana_mdu_eco,setup_slack_ns,0.153138
 sultana_mdu_eco,synth_cells,29999
-sultana_mdu_eco,timed_endpoints,46086
+sultana_mdu_eco,timed_endpoints,53408
 sultana_mdu_eco,wire_length_um,3.22919e+06

@@ -60,8 +60,9 @@ reason = "in test mode the tester drives the reset directly, past the synchroniz
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "set by the tester before a test and held through it; both are low in functional use"
+from = ["test_mode"]
+modes = ["func", "shift"]
+reason = "low in functional use; the tester raises it while rst_n is low, before the first shift, holds it high through the whole test, captures included, and lowers it again only while rst_n is low. scan_en is no crossing: it toggles at every capture and is timed as an input at the shift clock"
 
 # FAULTS
 [[fault]]
