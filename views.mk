@@ -6,6 +6,7 @@ VIEWS_CHECK_OUT := build/views_check
 VIEW_THREADS ?= 4
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 # The func views keep the plain corner names, which the integration notes use.
 view_liberty = $(DESIGN_TOP)_$(if $(filter-out func,$(1)),$(1)_)$(2).lib
 VIEW_FILES := $(DESIGN_TOP).gds $(DESIGN_TOP).lef $(DESIGN_TOP).v \
@@ -45,7 +46,7 @@ define write_revision_views
 @echo "views $(1): $(VIEWS_OUT)/$(1), logs in $(VIEWS_OUT)/$(1)/logs"
 @test $(2).gds -nt $(2).def || { echo "views $(1): $(2).gds is older than its DEF"; exit 1; }
 @rm -rf $(VIEWS_OUT)/$(1) && mkdir -p $(VIEWS_OUT)/$(1)/logs
-@sha256sum $(2).odb $(2).def $(2).gds > $(VIEWS_OUT)/$(1)/source.sha256
+@sha256sum $(2).odb $(2).def $(2).gds $(VIEW_SDC_FILES) > $(VIEWS_OUT)/$(1)/source.sha256
 @cp $(2).gds $(VIEWS_OUT)/$(1)/$(DESIGN_TOP).gds
 @VIEW_STEP=parasitics VIEW_REVISION=$(1) VIEW_DIR=$(VIEWS_OUT)/$(1) VIEW_DEF=$(2).def VIEW_RULES=$(EXTRACTION_RULES) \
   VIEW_C_UNITS="$(VIEW_C_UNITS)" openroad -threads $(VIEW_THREADS) -no_splash -exit scripts/write_views.tcl \
@@ -100,7 +101,7 @@ define check_revision_views
 @cd $(VIEWS_OUT)/$(1) 2>/dev/null && ls $(VIEW_FILES) > /dev/null \
   || { echo "views-check: views of $(1) missing, run make views"; exit 1; }
 @sha256sum --check --quiet $(VIEWS_OUT)/$(1)/source.sha256 \
-  || { echo "views-check: the views of $(1) are older than its database, run make views"; exit 1; }
+  || { echo "views-check: the views of $(1) are older than its database or constraints, run make views"; exit 1; }
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call time_boundary,$(1),$(2),$(mode),$(corner))
 ))
 @python3 scripts/check_views.py --label $(1) --tolerance-ps $(VIEW_TOLERANCE_PS) --fine-ps $(VIEW_FINE_PS) \
