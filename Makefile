@@ -278,3 +278,33 @@ density: $(FINAL).gds
 	@grep "Completed running Density checks" $(DENSITY_OUT)/deck.log > /dev/null \
 	  || { echo "density: the deck did not finish, see $(DENSITY_OUT)/deck.log"; exit 1; }
 	@grep -E "Violated rules|passed" $(DENSITY_OUT)/deck.log || true
+
+# EXTRA DRC RULES
+# Sign-off runs the kit's main rules. The extra rules take about 16 minutes a configuration, so they run once a
+# release, each from a copy of the configuration with extra_rules set.
+DRC_EXTRA_OUT := build/drc_extra
+DRC_EXTRA_CONFIGS ?= sultana_mdu_compact sultana_mdu_compact_eco
+
+.PHONY: drc-extra
+
+drc-extra:
+	@mkdir -p $(DRC_EXTRA_OUT)
+	@status=0; \
+	for config in $(DRC_EXTRA_CONFIGS); do \
+	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$config.toml > $(DRC_EXTRA_OUT)/$$config.toml; \
+	  grep -q '^extra_rules = true$$' $(DRC_EXTRA_OUT)/$$config.toml \
+	    || { echo "drc-extra: signoff/$$config.toml does not set extra_rules"; exit 1; }; \
+	  signoff run $(DRC_EXTRA_OUT)/$$config.toml -j $(THREADS) --only drc --out $(DRC_EXTRA_OUT)/$$config || status=1; \
+	done; \
+	exit $$status
+
+# LAYOUT DIGEST
+# One SHA-256 for each final DEF, netlist and GDS of the four configurations, the GDS without its dates, so that
+# two builds can be compared. Nothing is built here.
+.PHONY: layout-digest
+
+layout-digest:
+	@mkdir -p build
+	python3 scripts/layout_digest.py $(foreach final,$(FINAL) $(ECO_FINAL) $(COMPACT_FINAL) $(COMPACT_ECO_FINAL),\
+	  $(final).def $(final).v $(final).gds) > build/layout_digest.txt
+	@cat build/layout_digest.txt
