@@ -10,7 +10,9 @@ sign-off run on another machine and by reading the README against the runs. Case
 compact derivative's plan, given the requirements, the derivative's outline goals and the plan, and cases 38 to 41
 from the compact's layout runs. Cases 42 to 50 come from a review of the spare cell plan for the metal-only change on
 the compact, given the requirements, the change's goals, the specification and the plan, and cases 51 to 56 from the runs of the compact
-with spares and of its metal-only change.
+with spares and of its metal-only change. Cases 57 to 61 come from a review of both modes' constraints, the crossing and
+inserted entries and the test parts of the integration notes, given the requirements and the scan protocol, and case
+62 from tracing the compact's static drop.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +210,8 @@ with spares and of its metal-only change.
      - The Liberty views cover mode ``func`` only, so the chip has no view of the scan ports' timing in shift.
      - minor
      - Liberty views of mode ``shift`` at the three corners, each written in a session of its own and timed at the
-       boundary as the ``func`` views are. The transitions of ``scan_en``, which neither mode times, are left to the
-       chip's flat timing.
+       boundary as the ``func`` views are. The transitions of ``scan_en`` were left to the chip's flat timing until
+       case 57.
      - ``make views-check``, run 29
    * - 32
      - The compact's Metal5 budget counted raw tracks. After the flow's layer adjustments a 70.22 um channel mouth
@@ -376,3 +378,49 @@ with spares and of its metal-only change.
      - minor
      - An input port's own net is never a match; the net behind its port buffer is.
      - sign-off's electrical check on the compact ECO revision
+   * - 57
+     - Mode ``shift`` held ``scan_en`` at 1 by case analysis and ``func`` at 0, so no mode timed its fall and rise
+       around each capture into the scan enables of 7,282 scan flops and 16 clock gates.
+     - serious
+     - ``shift`` leaves ``scan_en`` free, with the tester's 10.0 ns input budget. Worst base paths: setup 19.42 ns at
+       a clock gate (slow), hold 0.191 ns at a scan flop (fast). The capture cycle is timed at 30 MHz.
+     - sign-off's timing, run 55
+   * - 58
+     - The crossing entry called ``scan_en`` static, "held through" a test, which is false in ``shift``, where it toggles
+       on every pattern.
+     - minor
+     - The static entry names ``test_mode`` alone, for both modes, with the rule for its changes. ``scan_en`` is a
+       synchronous input in both modes.
+     - sign-off's crossings, run 55
+   * - 59
+     - The integration notes told the chip to time ``scan_en`` flat with ``sultana_mdu_func.sdc``, which holds
+       ``test_mode`` at 0: the test-mode reset path from ``rst_n`` into 7,282 reset pins would go untimed and the
+       capture would be timed at 8.333 ns. The notes also said both test pins are held high for the whole test.
+     - serious
+     - The notes state the protocol, give ``scan_en``'s budget and its setup and hold at the pin from the shift
+       views, and drop the flat recipe.
+     - ``make views-check``, run 58
+   * - 60
+     - The views' age check hashed only the final database, so views written with the old ``shift`` constraints,
+       without any ``scan_en`` arc, still passed as current.
+     - minor
+     - The hash covers both modes' constraints too, and ``make views-check`` stops on views whose constraints have
+       changed since they were written.
+     - ``make views-check``, run 58
+   * - 61
+     - ``test_mode`` is untimed in both modes, and the only rule for it was to change it with ``clk`` stopped. If it
+       falls with ``rst_n`` high, the reset multiplexer selects the synchronizer's last scanned bit: the block either
+       leaves the test without a reset or is reset for less than 3 cycles.
+     - minor
+     - ``test_mode`` may change only while ``rst_n`` is low, and ``rst_n`` stays low for 3 cycles of ``clk`` after it
+       falls, in the interface and integration notes and in the static entry's reason. No simulation covers the
+       change of ``test_mode``.
+     - none
+   * - 62
+     - The TopMetal1 VSS strap at x 784.98 um misses the rails of the compact's centre column, which start at
+       799.68 um, so their west ends are fed from one side over 60.9 um (VDD ends 23.1 um). The compact's worst VSS
+       drop, 1.882 mV (0.157%), sits on such an end, under clock leaf buffers that the placement with spares put there.
+     - minor
+     - None. The drop is 0.157% against the 3% limit, the spares add no current there, and the grid is frozen under
+       the compact ECO revision's base layers.
+     - run 57

@@ -170,8 +170,13 @@ Reset and test
   A CTU cut by the reset is dropped.
 - ``test_mode`` is high only on the tester. It bypasses the synchronizer, so ``rst_n`` then acts directly and the
   logic leaves reset as ``rst_n`` rises.
-- ``scan_en`` selects the scan path of every scan flop and enables every clock gate. Both ``test_mode`` and
-  ``scan_en`` are low in function and held high for the whole shift, which runs at 30 MHz.
+- ``scan_en`` selects the scan path of every scan flop and enables every clock gate. Both are low in function.
+- A stuck-at test holds ``test_mode`` high from before the first shift to after the last. Each pattern is shifted in
+  with ``scan_en`` high at 30 MHz. ``scan_en`` then falls for one capture cycle at the same clock and rises again for
+  the next shift, so it toggles on every pattern and is timed as an input in mode ``shift``.
+- ``test_mode`` may change only while ``rst_n`` is low, when both inputs of the reset multiplexer are low. After
+  ``test_mode`` falls, ``rst_n`` must stay low for at least 3 cycles of ``clk``, so that the logic leaves reset
+  through the synchronizer and not from whatever the last pattern left in it.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ECO's registers joined the chain of their nearest
 register, as listed in the ECO layout's log.
@@ -233,9 +238,12 @@ each input and 10 fF on each output.
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 2.5 ns
      - 10.0 ns
-   * - ``test_mode``, ``scan_en`` held at
+   * - ``test_mode`` held at
      - 0
      - 1
+   * - ``scan_en`` held at
+     - 0
+     - not held, timed with the budget above
 
 The budgets count from the mean clock arrival at the block's registers, which the SDC names through one register
 near that mean. A chip that times the block from its Liberty view adds that arrival to its input delays and subtracts
@@ -364,14 +372,40 @@ its own. Read with the netlist and the slow SPEF in a plain OpenSTA session, the
 17). The Liberty views are written with the clock port undriven. The chip times scan shift with the shift views and
 ``sultana_mdu_shift.sdc``, or flat with the netlist and the SPEF.
 
-In shift the views carry the same arcs as in ``func``, since the scan flops' data checks do not depend on the scan
-enable and the outputs change as the chains shift. ``scan_in`` has setup and hold to ``clk`` and ``scan_out`` a
-clock to output arc. The release of ``rst_n`` is longer, since ``test_mode`` bypasses the synchronizer. Every shift
-setup slack at the slow corner is 16.3 ns or more, the least at ``rst_n``. ``scan_en`` and ``test_mode`` are held
-constant in both modes, so neither the views nor sign-off time the transitions of ``scan_en`` into the scan flops
-and clock gates. The chip must time them flat, with the netlist, the SPEF and ``sultana_mdu_func.sdc`` without its
-case analysis on ``scan_en``. ``test_mode`` is held by case analysis in every mode and must change only while
-``clk`` is stopped.
+In shift the views carry the arcs of ``func`` and those of ``scan_en``. ``scan_in`` and ``scan_en`` have setup and
+hold to ``clk``, and ``scan_out`` a clock to output arc. The release of ``rst_n`` is longer, since ``test_mode``
+bypasses the synchronizer. Every shift setup slack at the slow corner is 16.3 ns or more, the least at ``rst_n``
+(run 55).
+
+``scan_en`` is timed in ``shift`` as a tester input at the shift clock, within the 10.0 ns budget of the table
+above, into the scan enable of every scan flop and the test enable of every clock gate. These are 7,298 pins in the
+base (7,282 flops and 16 clock gates), 7,322 in the ECO revision and 7,391 in the compact and its ECO revision, whose
+93 spare flops are in the chains. The capture cycle's functional paths are timed at the shift clock too. The views give the chip
+these checks at the pin, relative to the rising edge of ``clk`` there, at the tables' smallest slews:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en`` at the pin
+     - Slow
+     - Typical
+     - Fast
+   * - base and ECO revision, setup / hold
+     - 2.19 / 0.61 ns
+     - 1.31 / 0.43 ns
+     - 0.79 / 0.34 ns
+   * - compact, setup / hold
+     - 2.92 / 0.81 ns
+     - 1.83 / 0.51 ns
+     - 1.15 / 0.36 ns
+   * - compact ECO revision, setup / hold
+     - 3.09 / 0.81 ns
+     - 1.92 / 0.51 ns
+     - 1.21 / 0.36 ns
+
+The hold requirement is positive because the clock reaches the registers about 1.4 ns after the pin, later than
+``scan_en`` does through its buffer tree. ``test_mode`` is held by case analysis in both modes and may change only
+while ``rst_n`` is low (see Reset and test).
 
 ``make views-check`` checks the views of both revisions without rebuilding them, and fails on views older than their
 database. It times each Liberty view of both modes in a wrapper against the routed block, with that mode's
@@ -520,7 +554,7 @@ The drop of 0.157% stays well inside the block's share of 0.5%, and the chip's a
 these pins as for the base. The Liberty views of both modes at three corners time every port within 20 ps of the routed block, the worst
 being ``bgo_ready`` at 19 ps (run 52). With every input on its port buffer since run 45, the ``prv_data`` inputs
 no longer stand out. What the
-chip must do is the base's: fill the block's area and run the density rules, time ``scan_en`` flat, feed every
+chip must do is the base's: fill the block's area and run the density rules, feed every
 TopMetal1 strap from TopMetal2, and face the north edge to the fetch engine.
 
 Compact ECO revision
@@ -553,6 +587,6 @@ Estimates and what was not checked
 - The SRAMs are taken from the kit's Liberty and abstract only. Every timing figure with an SRAM on its path, the
   power (about half of it in the SRAMs) and the drop that follows from it are estimates, and DRC and LVS take the
   SRAMs as black boxes.
-- The views of both modes were timed against the block at all three corners (runs 29 and 31). The transitions of
-  ``scan_en`` are timed in no mode.
+- The views of both modes were timed against the block at all three corners (runs 29, 31 and 58). ``scan_en`` has
+  been timed in ``shift`` since run 55.
 - No chip-level router has read the abstract, and no simulation has run on the view netlist.

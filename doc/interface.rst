@@ -65,7 +65,7 @@ All ports are synchronous to the rising edge of ``clk`` except ``rst_n``, whose 
      - in, in, out
      - 1, 8, 8
      - south
-     - eight scan chains
+     - eight scan chains, shifted with ``scan_en`` high, which falls for each capture cycle
 
 The north edge holds the four wide streams in the fetch engine's port order, from west to east: ``cur``, ``prv``, ``bgi``, ``bgo``. Each bus has bit 0 at its west end, and its valid and ready pins stand at its east end. In functional mode ``test_mode`` and ``scan_en`` must be low.
 
@@ -400,7 +400,7 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` low clears every register of the block at once, whether ``clk`` runs or not. Its release passes through a two-stage synchronizer, so the logic leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. ``cmd_ready`` rises at the third such edge, so the first command word can move at the fourth. The minimum reset is 3 cycles of ``clk`` low. The SRAMs keep their contents. While the logic is in reset, every ready and valid output is low, and no port accepts a transfer. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly, so the logic leaves reset as ``rst_n`` rises, ``cmd_ready`` rises at the first rising edge after that and the first command word can move at the second.
+``rst_n`` low clears every register of the block at once, whether ``clk`` runs or not. Its release passes through a two-stage synchronizer, so the logic leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. ``cmd_ready`` rises at the third such edge, so the first command word can move at the fourth. The minimum reset is 3 cycles of ``clk`` low. The SRAMs keep their contents. While the logic is in reset, every ready and valid output is low, and no port accepts a transfer. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly, so the logic leaves reset as ``rst_n`` rises, ``cmd_ready`` rises at the first rising edge after that and the first command word can move at the second. ``test_mode`` may change only while ``rst_n`` is low, and after ``test_mode`` falls ``rst_n`` must stay low for at least 3 cycles of ``clk``, so that the logic leaves reset through the synchronizer.
 
 The streams carry no framing. After a reset the block takes the first beat of each input stream as beat 0 of a CTU (on ``bgi`` the first state beat) and the first command word as a new command. The register set returns to its reset values and every neighbor valid flag is cleared. The fetch engine, the command source and motion search must restart with the block at a CTU boundary. A CTU that was cut by the reset is dropped, and any of its records that had not left are lost.
 

@@ -132,7 +132,8 @@ only reset synchronizer is the crossing of the block. The SRAMs are never reset;
 valid.
 
 Scan uses eight chains of about equal length, stitched by placement, shifted at 30 MHz. No chain ends on the first stage
-of the reset synchronizer.
+of the reset synchronizer. A test holds ``test_mode`` high throughout, and ``scan_en`` falls for one capture cycle at the
+shift clock after each pattern, so mode ``shift`` times ``scan_en`` as an input and holds only ``test_mode``.
 
 Timing budgets
 --------------
