@@ -53,3 +53,7 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 52,compact_metal_eco.rst,6_1_final,,,,,,,,"layouts of runs 46 and 51 at commit 517d809: power at 588 cycles per CTU 66.46 mW (compact) and 66.50 mW (compact ECO); views of both written, make views-check passes on all four configurations, every compact port within 20 ps"
 53,compact_metal_eco.rst,6_1_final,-4.901,-108.7,0.050,0,0,803044,72.6,"make signoff in a clean clone of 517d809, 49 minutes: all four configurations rebuilt; SIGNOFF PASS on base, ECO and compact, SIGNOFF OPEN on the compact ECO revision with the setup row alone; every own check passes; figures as runs 23, 46 and 51"
 54,compact_metal_eco.rst,6_1_final,1.167,0,0.052,0,0,803044,72.6,"make release in the clone of run 53 at 517d809, 32 minutes: SIGNOFF PASS under the release bars on base, ECO and compact, 31 checks each; no release run for the compact ECO revision, which is open; every own check passes"
+55,scan_enable.rst,6_1_final,1.153,0,0.032,0,,765626,50.4,"signoff --only timing,crossings --record on the four layouts of release 1.2 with scan_en free in shift: every group passes (compact ECO revision: its listed setup row only); scan_en worst setup +19.42 ns slow, hold +0.191 ns fast on the base, 7,298 pins; figures as before but exceptions 3 and timed endpoints"
+56,scan_enable.rst,6_1_final,,,,,0,803044,72.6,"kit's extra DRC rules (862) on the compact and the compact ECO revision of release 1.2: no marker on either"
+57,scan_enable.rst,6_1_final,,,,,,803044,72.6,"compact's drop traced on the sign-off outputs of runs 41 and 46: grid unchanged, no spare near the worst spots; more current after a new placement and clock tree at one-sided VSS rail ends and one VDD stack"
+58,scan_enable.rst,6_1_final,,,,,,,,"views and views-check of all four configurations: shift views carry scan_en setup and hold; every port within 20 ps but bgo_ready of base and ECO (55 ps); views age check now covers the constraints"
