@@ -159,6 +159,19 @@ scan-sim: | $(SIMULATION_OUT)
 	  status=$$?; grep -E '^(ERROR|chain|SCAN SIM)' $(SIMULATION_OUT)/scan_sim.log || tail -5 $(SIMULATION_OUT)/scan_sim.log; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN SIM PASS' $(SIMULATION_OUT)/scan_sim.log || { echo "scan-sim: failed"; exit 1; }
 
+# Twenty exits from test mode on the RTL, each from a random scan state with random values deposited in the reset
+# synchronizer. TEST_MODE_EXIT_ARGS takes further plusargs, such as +exit_with_reset_high=1, which breaks the exit
+# protocol and must fail.
+.PHONY: test-mode-exit
+TEST_MODE_EXIT_ARGS ?= +seed=1
+
+test-mode-exit: | $(SIMULATION_OUT)
+	@rm -f $(SIMULATION_OUT)/test_mode_exit.log
+	@echo "test-mode-exit on the rtl, log in $(SIMULATION_OUT)/test_mode_exit.log"
+	@$(call run_simulation,$(SIMULATION_OUT)/test_mode_exit.log,test_mode_exit_tb,$(RTL_FILES) tb/test_mode_exit_tb.sv,+period_ns=$(FUNC_PERIOD_NS) $(TEST_MODE_EXIT_ARGS)); \
+	  status=$$?; grep -E '^(ERROR|INFO|TEST MODE EXIT)' $(SIMULATION_OUT)/test_mode_exit.log || tail -5 $(SIMULATION_OUT)/test_mode_exit.log; \
+	  [ $$status -eq 0 ] && grep -q '^TEST MODE EXIT PASS' $(SIMULATION_OUT)/test_mode_exit.log || { echo "test-mode-exit: failed"; exit 1; }
+
 # The bench runs with a checker bound into every SRAM macro. A bank clocked on the falling edge passes every
 # zero-delay test at the ports, so the checker fails any change of A_DOUT away from a rising edge of clk.
 .PHONY: sram-read-check

@@ -413,9 +413,9 @@ inserted entries and the test parts of the integration notes, given the requirem
        leaves the test without a reset or is reset for less than 3 cycles.
      - minor
      - ``test_mode`` may change only while ``rst_n`` is low, and ``rst_n`` stays low for 3 cycles of ``clk`` after it
-       falls, in the interface and integration notes and in the static entry's reason. No simulation covers the
-       change of ``test_mode``.
-     - none
+       falls, in the interface and integration notes and in the static entry's reason. Twenty exits on the RTL, from
+       random test states, follow the rule.
+     - ``make test-mode-exit``; ``+exit_with_reset_high=1`` breaks the rule and fails
    * - 62
      - The TopMetal1 VSS strap at x 784.98 um misses the rails of the compact's centre column, which start at
        799.68 um, so their west ends are fed from one side over 60.9 um (VDD ends 23.1 um). The compact's worst VSS

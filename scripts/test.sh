@@ -26,6 +26,7 @@ step bench make bench
 step eco-bench make eco-bench ECO_BENCH_CHECKS=lock,design,bench
 step flow make place
 step reset-xcheck make reset-xcheck
+step test-mode-exit make test-mode-exit
 step scan-sim make scan-sim
 step equivalence make equivalence
 step early make early
