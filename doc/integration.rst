@@ -11,7 +11,8 @@ behaviour are specified in the interface note.
 The figures below name the run that made them, by its number in the run table. Runs 17 and 21 are the whole sign-off
 runs of the base and the ECO revision, on the layouts from which the views are written. Run 22 wrote the hand-off
 views of both revisions, timed their ports and measured the clock tree with sign-off's parasitics, and run 29 added
-and timed the views of mode ``shift``.
+and timed the views of mode ``shift``. Run 58 wrote the views of all four configurations again, with ``scan_en``
+timed in ``shift``, from the same layouts.
 
 Outline and pins
 ----------------

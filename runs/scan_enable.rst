@@ -166,3 +166,35 @@ within 20 ps but the base's and the ECO revision's ``bgo_ready``, as before.
 The views' age check hashed only the final database, so the views of run 52, written with ``scan_en`` held, still
 passed as current. The hash now covers both modes' constraints, and ``make views-check`` stopped on the first
 configuration when one line was added to the ``shift`` constraints after the views were written.
+
+Run 59: clean clone, ``make signoff``
+-------------------------------------
+
+``make signoff`` in a clean clone of commit 9cf42de, which holds the new constraints, configurations and recorded
+figures, rebuilt all four configurations from the RTL to the GDS in 49 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sultana_mdu: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS sultana_mdu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS sultana_mdu_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF OPEN sultana_mdu_compact_eco (not signed off): 30 passed; open: slack; not applicable: rebuilt, levels, record
+
+Every own check of the four passed, and the figures that the run wrote equal the recorded ones, so
+``runs/signoff.csv`` was left as it was. ``scan_en``'s worst slacks and pin counts equal run 55's on all four.
+
+The layouts are those of release 1.2. ``make layout-digest`` in this clone and the same script on the clone of
+run 53 gave the same twelve digests, the GDS files without their dates:
+
+.. code-block:: text
+
+   10d918f18bbb1aeb7911  build/flow/6_1_final.def
+   0cdb0134ef4fcd802212  build/flow/6_1_final.gds
+   af0f1e90f30264b3a6a8  build/eco/flow/6_1_final.def
+   1bdbf0a8052ec18981c5  build/eco/flow/6_1_final.gds
+   7c062369172f35551bc3  build/compact/flow/6_1_final.def
+   ec7abfa6748757024210  build/compact/flow/6_1_final.gds
+   6c6aeed75010c9f75b3f  build/compact_eco/flow/6_1_final.def
+   2bfe0d931dd52b5743af  build/compact_eco/flow/6_1_final.gds
+
+The script stops with ``LAYOUT DIGEST FAIL`` on a GDS cut short or a missing file.
