@@ -58,3 +58,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 57,scan_enable.rst,6_1_final,,,,,,803044,72.6,"compact's drop traced on the sign-off outputs of runs 41 and 46: grid unchanged, no spare near the worst spots; more current after a new placement and clock tree at one-sided VSS rail ends and one VDD stack"
 58,scan_enable.rst,6_1_final,,,,,,,,"views and views-check of all four configurations: shift views carry scan_en setup and hold; every port within 20 ps but bgo_ready of base and ECO (55 ps); views age check now covers the constraints"
 59,scan_enable.rst,6_1_final,1.153,0,0.032,0,0,765626,50.4,"make signoff in a clean clone of 9cf42de, 49 minutes: SIGNOFF PASS on base, ECO and compact, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; figures as recorded; DEF, netlist and GDS of all four equal to release 1.2 (run 53) by make layout-digest"
+60,scan_enable.rst,6_1_final,1.153,0,0.032,0,0,765626,50.4,"make release in the clone of run 59 at 9cf42de, 32 minutes: SIGNOFF PASS under the release bars on base, ECO and compact, 31 checks each; no release run for the compact ECO revision, which is open; every own check passes"

@@ -198,3 +198,17 @@ run 53 gave the same twelve digests, the GDS files without their dates:
    2bfe0d931dd52b5743af  build/compact_eco/flow/6_1_final.gds
 
 The script stops with ``LAYOUT DIGEST FAIL`` on a GDS cut short or a missing file.
+
+Run 60: ``make release`` in the same clone
+------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF PASS sultana_mdu: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS sultana_mdu_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS sultana_mdu_compact: 31 passed; not applicable: frozen, rebuilt, levels
+   sultana_mdu_compact_eco: open item in signoff/pending, no release run
+
+The release bars compare every figure with ``runs/signoff.csv``, the new ``exceptions`` and ``timed_endpoints``
+among them, and passed on the three. Every own check passed, those of the compact ECO revision too, in 32 minutes.
+Sign-off notes that the kit's extra rules are not part of a release run of this size, which is why run 56 ran them.
