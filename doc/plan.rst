@@ -622,3 +622,266 @@ The repair margins stay at the base's 15% of the slew and capacitance limits and
 read as sign-off reads them, part of the capacitance margin is no longer needed, but the rest still covers long nets
 that the estimates before routing read short, and the hold margin covers the banks' inputs. The cost is a few
 hundred buffers, which the cell room above allows.
+
+Power recovery
+--------------
+
+Requirements
+~~~~~~~~~~~~
+
+``sultana_mdu_lp`` is a low-power revision for the next stepping of the block. It has the base's function, outline,
+pins and pin order, macro placement, power grid, modes and budgets. At the application's rate, 588 cycles per CTU, its
+power must be at most 49.0 mW, a quarter below the base's 65.6 mW. At the sustained rate of 258 cycles per CTU it must
+stay within the base's 131.0 mW, with the static drop within 3% per rail. The base, the ECO revision and the compact keep
+their layouts, so the revision's RTL stands in files of its own under ``rtl/lp/``, for the units that change, and has
+its own synthesis, flow settings and build folder.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are sign-off's power check on the base's final layout, at 588 cycles per CTU (run 61). The workload
+simulation of the RTL at the same rate gives the share of cycles in which each register group loads a new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Power at 588 cycles
+     - Power at 258 cycles
+   * - SRAMs
+     - 13
+     - 18.25 mW
+     - 69.28 mW
+   * - clock buffers
+     - 1,617
+     - 11.53 mW
+     - 12.03 mW
+   * - flops
+     - 7,282
+     - 30.63 mW
+     - 38.32 mW
+   * - clock gates
+     - 16
+     - 0.05 mW
+     - 0.06 mW
+   * - logic
+     - 29,637
+     - 5.15 mW
+     - 11.34 mW
+
+The flops draw almost half the power, and most of it whatever the rate. A flop's power at 588 cycles is about 80%
+clock pin, which we derive from the two rates: the flops' power falls by 7.7 mW while their data toggles fall to 44% of
+the sustained rate, so 13.7 mW at 258 cycles is data and 24.6 mW clock. The clock's part follows the edges that a flop
+sees, not the loads that it makes:
+
+* 3,755 flops (17.4 mW) have a recirculating enable that is high in under 6% of the cycles. They are the quadtree
+  engine's node copy, the classifier's block and CU sums and the command decoder's pending set and context slots.
+* 1,088 flops (6.8 mW) load on every edge but hold a value that is used only in the 44% of the cycles that carry a
+  beat. They are the picture buffers' read registers, the lanes' registers, the beat sums and the updater's background
+  register.
+* The 384 input registers are already gated, but by ``ready``, which is high in 98% of the cycles at 588, while a
+  beat arrives in 44%.
+* The 2,320 flops behind the base's 16 gates, and the 236 control flops, load as often as they are clocked.
+
+The SRAMs draw nothing in a cycle with ``A_MEN`` low, by their Liberty, and ``A_MEN`` is high only for a read or a
+write, so their power is the accesses that the function needs, the same in both revisions. Nothing is gated there.
+Two smaller items are left as they are: the banks' ``A_DIN`` follows every accepted beat into both pairs, although
+only one is written (about 3.4 mW over the twelve banks at 588 cycles, by their input pins' Liberty), and the neighbor
+SRAM holds ``A_WEN`` high while idle (0.06 mW).
+
+Note that sign-off's SRAM figure is an estimate. It weights each of the macro's power states by the product of the
+duties of ``A_MEN``, ``A_WEN`` and ``A_REN``, as if they were independent, while a read and a write never come together.
+From the simulated states of the pins, the twelve banks would draw about 35.9 mW at 588 cycles instead of 18.25 mW
+(run 61). The accesses, and so this difference, are the same in both revisions, and the goal is set on sign-off's own
+figure.
+
+Gated groups
+~~~~~~~~~~~~
+
+Every group gets an ``mdu_clock_gate`` whose enable is the group's own load condition, so the enable multiplexer goes
+away with the clock. The gate's test enable is ``scan_en``, as in the base, and every gated flop stays a scan flop on
+one of the eight chains. The load shares are from the workload simulation at 588 cycles per CTU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Flops
+     - Gates
+     - Enable
+     - Clocked at 588, before and after
+   * - ingest
+     - input registers
+     - 3 x 128
+     - 3
+     - a beat accepted on the stream (``valid`` and ``ready``), in place of ``ready``
+     - 98% to 44%
+   * - picture buffers
+     - read registers, each pixel half
+     - 6 x 64
+     - 6
+     - bank data of a read arriving (``bank_valid_q``)
+     - 100% to 44%
+   * - difference array
+     - lane registers, each lane
+     - 16 x 26
+     - 16
+     - ``read_valid``
+     - 100% to 44%
+   * - difference array
+     - lane beat and slot
+     - 10
+     - 1
+     - ``read_valid``
+     - 100% to 44%
+   * - difference array
+     - beat sums
+     - 85
+     - 1
+     - ``lane_valid``
+     - 100% to 44%
+   * - difference array
+     - pair accumulators, with the sums' pair and slot
+     - 407
+     - 1 (the base's)
+     - ``beat_valid_q``
+     - 44%
+   * - updater
+     - background and block state
+     - 136
+     - 1
+     - ``read_valid``
+     - 100% to 44%
+   * - classifier
+     - block storage, each block pair
+     - 32 x 38
+     - 32
+     - the pair's sums valid
+     - 5.5% to 0.17%
+   * - classifier
+     - pair sums
+     - 29
+     - 1
+     - ``sums_valid``
+     - 5.5%
+   * - classifier
+     - CU sums
+     - 495
+     - 1
+     - ``sum_valid``
+     - 5.5%
+   * - quadtree engine
+     - nodes of depths 0 to 2, their static flags, slot
+     - 380
+     - 1
+     - ``nodes_load``
+     - 0.2%
+   * - quadtree engine
+     - 8x8 nodes, each quadrant
+     - 4 x 272
+     - 4
+     - ``nodes_load``
+     - 0.2%
+   * - quadtree engine
+     - output record, skid record
+     - 40, 40
+     - 2
+     - the record's load, as the base's enable
+     - 5.8%, 0.0%
+   * - command decoder
+     - pending set
+     - 85
+     - 1
+     - a register write, or reset
+     - 0.3%
+   * - command decoder
+     - context slots
+     - 3 x 105
+     - 3
+     - a header into the slot
+     - 0.2%
+
+With the base's gates unchanged that makes 86 gates and 7,046 gated flops. The 236 flops left on the free clock are
+valids, counters, pointers, the walk's state, the neighbor store and the reset synchronizer, which change in most cycles
+of a CTU or are too few to pay for a gate. The CU sums keep one gate, since a gate for each CU would still need the
+write select of the shared adders. The input registers' enable now reads the ports' ``valid``, so a register holds
+while its stream is idle instead of loading the bus, and the lanes see no new operands then either.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+We count clock edges at the flops. Before, 5,966 flop clocks a cycle toggle on average at 588 cycles per CTU; after,
+about 1,530. The flops' clock part, 24.6 mW, follows that count, and the data part, about 6 mW, stays. The clock
+buffers below the gates stop with them, and those are most of the tree's 11.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flops
+     - Expected saving at 588 cycles
+   * - node copy, block and CU sums, pending set and contexts
+     - 3,755
+     - 16.5 mW
+   * - read, lane, beat and background registers
+     - 1,021
+     - 2.9 mW
+   * - input registers on ``valid`` and ``ready``
+     - 384
+     - 1.2 mW
+   * - clock buffers below the closed gates
+     -
+     - about 6 mW
+   * - enable multiplexers removed
+     -
+     - about 1 mW
+
+Power at 588 cycles should then be about 40 mW, against the goal of 49.0 mW, and at 258 cycles about 100 mW. The
+gated groups' loads at 258 cycles are about twice those at 588, so the saving there is smaller, but it can't be
+negative: a gated flop is never clocked more often than a free one.
+
+Gates in the tree
+~~~~~~~~~~~~~~~~~
+
+A gate is a branch point of the tree. It is placed at the centroid of its flops, and the tree below it is built with
+the base's leaves of up to eight sinks, so a gate of 38 flops drives five leaves and a quadrant gate of 272 drives 34
+through a level of its own. The tree above the gates is built and balanced with the 236 free flops and the SRAMs, so
+the gates' insertion delay stays that of the base's branches. The flow reports each gate's distance to its flops'
+centroid, and the clock check measures skew and insertion delay at the port registers against the base's.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's enable must settle before the clock rises at the gate, which is the insertion delay below the gate earlier
+than at its flops, about 0.3 ns. Most enables come from registers. Three come from ports:
+
+* The input registers' enable reads ``cur_valid``, ``prv_valid`` and ``bgi_valid``, which arrive 3.3 ns after the
+  clock. An AND with the registered ``ready`` leaves about 4.4 ns at the slow corner.
+* The pending set's and context slots' enables decode ``cmd_valid`` and ``cmd_data[31:28]``, which arrive at 4.2 ns.
+* The output record's enable reads ``dec_ready``, which arrives at 4.5 ns, through two gates.
+
+Hold at these gates is repaired like hold at any register.
+
+Reset, first cycle and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In reset every enable is low, since it comes from reset registers or from ``accept``, which needs a ``ready``, and
+every ready is low in reset. The gated registers are cleared by their asynchronous reset, which needs no clock. Their
+reset values are never read before the group's first load, with one exception: the pending set's defaults are read by
+the first header after reset. Its gate therefore stays open while the reset is asserted, so the defaults also hold in
+a simulation that models the reset by its edge alone. In the first cycle after reset the enables are those of the base's
+first cycle, so a beat, a command word or a record in that cycle loads its gated register as the base's enable would.
+
+In mode ``shift`` ``scan_en`` opens every gate, so every chain shifts at every edge. The test enable is a port and is
+timed in ``shift`` at the tester's budget. In the capture cycle the gates follow their enables, as the base's 16 do.
+The clock-stop test stops ``clk`` itself, and a gate's latch holds its enable while the clock is stopped low, so a
+stopped clock restarts with the same first edge at a gated register as at a free one.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+A stall never loads a gated register in the base either: a stalled stream keeps its input register, since ``ready`` is
+low, and a stalled ``dec`` keeps the output record, since the base's enable is then low. The skid record loads only
+while ``dec_ready`` is low and a record is due, as in the base.
