@@ -1,4 +1,4 @@
-// Command stream decoder with clock-gated pending set and context slots.
+// Command stream decoder with clock-gated context slots.
 module mdu_command import mdu_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -35,18 +35,11 @@ module mdu_command import mdu_pkg::*; (
   logic [7:0] t_static1;
   logic [7:0] t_static2;
   logic [2:0] shift_k;
-  logic pending_clk;
 
-  // The gate stays open in reset. A header that follows reset with no write reads the defaults, and a
-  // simulator that models the asynchronous reset by its edge sets them only at a clock edge.
-  mdu_clock_gate u_pending_gate (
-    .clk(clk),
-    .enable(register_write || !rst_n),
-    .test_enable(scan_en),
-    .clk_gated(pending_clk)
-  );
-
-  always_ff @(posedge pending_clk or negedge rst_n) begin
+  // The pending set stays on the free clock. The first header after reset reads its defaults, and a gate closed in
+  // reset would leave them to the asynchronous reset alone, which a simulation from a random state misses when the
+  // reset is already low at the start.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t_pix <= DEFAULT_T_PIX;
       t_fg <= DEFAULT_T_FG;
@@ -58,7 +51,7 @@ module mdu_command import mdu_pkg::*; (
       t_static1 <= DEFAULT_T_STATIC1;
       t_static2 <= DEFAULT_T_STATIC2;
       shift_k <= DEFAULT_SHIFT_K;
-    end else begin
+    end else if (register_write) begin
       unique case (address)
         REG_T_PIX: t_pix <= value[7:0];
         REG_T_FG: t_fg <= value[13:0];
