@@ -634,13 +634,14 @@ pins and pin order, macro placement, power grid, modes and budgets. At the appli
 power must be at most 49.0 mW, a quarter below the base's 65.6 mW. At the sustained rate of 258 cycles per CTU it must
 stay within the base's 131.0 mW, with the static drop within 3% per rail. The base, the ECO revision and the compact keep
 their layouts, so the revision's RTL stands in files of its own under ``rtl/lp/``, for the units that change, and has
-its own synthesis, flow settings and build folder.
+its own synthesis, flow settings and build folder. It carries neither ECO.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures below are sign-off's power check on the base's final layout, at 588 cycles per CTU (run 61). The workload
-simulation of the RTL at the same rate gives the share of cycles in which each register group loads a new value.
+The figures below are sign-off's power check on the base's final layout at 588 cycles per CTU and, for the second
+column, at 258 cycles (run 61). The workload simulation of the RTL at both rates gives the share of cycles in which
+each register group loads a new value.
 
 .. list-table::
    :header-rows: 1
@@ -670,25 +671,51 @@ simulation of the RTL at the same rate gives the share of cycles in which each r
      - 5.15 mW
      - 11.34 mW
 
-The flops draw almost half the power, and most of it whatever the rate. A flop's power at 588 cycles is about 80%
-clock pin, which we derive from the two rates: the flops' power falls by 7.7 mW while their data toggles fall to 44% of
-the sustained rate, so 13.7 mW at 258 cycles is data and 24.6 mW clock. The clock's part follows the edges that a flop
-sees, not the loads that it makes:
+The flops draw almost half the power. Sorted by how they are clocked and how often they load, they fall into four
+classes:
 
-* 3,755 flops (17.4 mW) have a recirculating enable that is high in under 6% of the cycles. They are the quadtree
-  engine's node copy, the classifier's block and CU sums and the command decoder's pending set and context slots.
-* 1,088 flops (6.8 mW) load on every edge but hold a value that is used only in the 44% of the cycles that carry a
-  beat. They are the picture buffers' read registers, the lanes' registers, the beat sums and the updater's background
-  register.
-* The 384 input registers are already gated, but by ``ready``, which is high in 98% of the cycles at 588, while a
-  beat arrives in 44%.
-* The 2,320 flops behind the base's 16 gates, and the 236 control flops, load as often as they are clocked.
+.. list-table::
+   :header-rows: 1
 
-The SRAMs draw nothing in a cycle with ``A_MEN`` low, by their Liberty, and ``A_MEN`` is high only for a read or a
-write, so their power is the accesses that the function needs, the same in both revisions. Nothing is gated there.
-Two smaller items are left as they are: the banks' ``A_DIN`` follows every accepted beat into both pairs, although
-only one is written (about 3.4 mW over the twelve banks at 588 cycles, by their input pins' Liberty), and the neighbor
-SRAM holds ``A_WEN`` high while idle (0.06 mW).
+   * - Flops
+     - Clocked
+     - Loads at 588 cycles
+     - Power at 588 cycles
+     - Power at 258 cycles
+   * - 3,755
+     - every edge, with a recirculating enable
+     - under 6%
+     - 17.41 mW
+     - 17.39 mW
+   * - 1,088
+     - every edge
+     - 44%
+     - 6.77 mW
+     - 9.45 mW
+   * - 2,320
+     - behind the base's 16 gates
+     - 0.2 to 44%
+     - 5.85 mW
+     - 10.84 mW
+   * - 119
+     - every edge
+     - other
+     - 0.59 mW
+     - 0.65 mW
+
+The first class draws the same at both rates, so its power is almost all clock pin: 4.6 uW a flop for an edge in
+every cycle. It holds the quadtree engine's node copy, the classifier's block storage and CU sums, the command
+decoder's pending set and context slots and the record registers. The second class loads in every cycle but its value
+is used only in the 44% of the cycles that carry a beat: the picture buffers' read registers, the lanes' registers, the
+beat sums and the updater's background register. The base's gates serve the input registers, the class state
+registers, the write-back FIFO and the pair accumulators. Of these the input registers are clocked whenever ``ready``
+is high, 98% of the cycles at 588, while a beat arrives in 44%.
+
+The SRAMs' power is the accesses that the function needs, the same in both revisions. ``A_MEN`` is high only for a read
+or a write, and by their Liberty a macro with ``A_MEN`` low draws only a small clock energy (0.3 to 1.9 pJ an edge,
+about 0.05 mW in the neighbor SRAM). Nothing is gated there. Two smaller items are left as they are: the banks'
+``A_DIN`` follows every accepted beat into both pairs, although only one is written (about 3.4 mW over the twelve
+banks at 588 cycles, by their input pins' Liberty), and the neighbor SRAM holds ``A_WEN`` high while idle (0.06 mW).
 
 Note that sign-off's SRAM figure is an estimate. It weights each of the macro's power states by the product of the
 duties of ``A_MEN``, ``A_WEN`` and ``A_REN``, as if they were independent, while a read and a write never come together.
@@ -701,7 +728,7 @@ Gated groups
 
 Every group gets an ``mdu_clock_gate`` whose enable is the group's own load condition, so the enable multiplexer goes
 away with the clock. The gate's test enable is ``scan_en``, as in the base, and every gated flop stays a scan flop on
-one of the eight chains. The load shares are from the workload simulation at 588 cycles per CTU.
+one of the eight chains. The shares of cycles with a clock edge are from the workload simulation at 588 cycles per CTU.
 
 .. list-table::
    :header-rows: 1
@@ -759,62 +786,59 @@ one of the eight chains. The load shares are from the workload simulation at 588
      - 32 x 38
      - 32
      - the pair's sums valid
-     - 5.5% to 0.17%
+     - 100% to 0.17%
    * - classifier
      - pair sums
      - 29
      - 1
      - ``sums_valid``
-     - 5.5%
+     - 100% to 5.5%
    * - classifier
      - CU sums
      - 495
      - 1
      - ``sum_valid``
-     - 5.5%
+     - 100% to 5.5%
    * - quadtree engine
      - nodes of depths 0 to 2, their static flags, slot
      - 380
      - 1
      - ``nodes_load``
-     - 0.2%
+     - 100% to 0.17%
    * - quadtree engine
      - 8x8 nodes, each quadrant
      - 4 x 272
      - 4
      - ``nodes_load``
-     - 0.2%
+     - 100% to 0.17%
    * - quadtree engine
      - output record, skid record
      - 40, 40
      - 2
      - the record's load, as the base's enable
-     - 5.8%, 0.0%
-   * - command decoder
-     - pending set
-     - 85
-     - 1
-     - a register write, or reset
-     - 0.3%
+     - 100% to 5.8% and 0%
    * - command decoder
      - context slots
      - 3 x 105
      - 3
      - a header into the slot
-     - 0.2%
+     - 100% to 0.06%
 
-With the base's gates unchanged that makes 86 gates and 7,046 gated flops. The 236 flops left on the free clock are
-valids, counters, pointers, the walk's state, the neighbor store and the reset synchronizer, which change in most cycles
-of a CTU or are too few to pay for a gate. The CU sums keep one gate, since a gate for each CU would still need the
-write select of the shared adders. The input registers' enable now reads the ports' ``valid``, so a register holds
-while its stream is idle instead of loading the bus, and the lanes see no new operands then either.
+With the base's gates that makes 85 gates and 6,961 gated flops. The 321 flops left on the free clock are valids,
+counters, pointers, the walk's state, the neighbor store, the reset synchronizer and the command decoder's pending set.
+They change in most cycles of a CTU or are too few to pay for a gate, except the pending set (85 flops, 0.43 mW), whose
+defaults are read by the first header after reset. Its registers would take them from the asynchronous reset alone,
+and a simulation that starts from a random state with the reset already low never applies such a reset, so the set
+keeps its enable on the free clock. The CU sums keep one gate, since a gate for each CU would still need the write
+select of the shared adders. The input registers' enable now reads the ports' ``valid``, so a register holds while its
+stream is idle instead of loading the bus, and the lanes see no new operands then either.
 
 Expected saving
 ~~~~~~~~~~~~~~~
 
-We count clock edges at the flops. Before, 5,966 flop clocks a cycle toggle on average at 588 cycles per CTU; after,
-about 1,530. The flops' clock part, 24.6 mW, follows that count, and the data part, about 6 mW, stays. The clock
-buffers below the gates stop with them, and those are most of the tree's 11.5 mW.
+We count clock edges at the flops. At 588 cycles per CTU the flops see 5,574 edges a cycle on average before and about
+1,220 after. Within the first class a flop's clock costs about 4.6 uW, and the first class's power falls with its
+edges. In the other classes the data toggles stay, so only their clock part goes.
 
 .. list-table::
    :header-rows: 1
@@ -822,45 +846,51 @@ buffers below the gates stop with them, and those are most of the tree's 11.5 mW
    * - Change
      - Flops
      - Expected saving at 588 cycles
-   * - node copy, block and CU sums, pending set and contexts
-     - 3,755
-     - 16.5 mW
+   * - node copy, block and CU sums, contexts, record registers
+     - 3,603
+     - 16.4 mW
    * - read, lane, beat and background registers
-     - 1,021
-     - 2.9 mW
+     - 1,031
+     - 2.6 mW
    * - input registers on ``valid`` and ``ready``
      - 384
-     - 1.2 mW
+     - 1.0 mW
    * - clock buffers below the closed gates
      -
      - about 6 mW
-   * - enable multiplexers removed
+   * - 69 added gates and their enables
      -
-     - about 1 mW
+     - about -0.2 mW
 
-Power at 588 cycles should then be about 40 mW, against the goal of 49.0 mW, and at 258 cycles about 100 mW. The
-gated groups' loads at 258 cycles are about twice those at 588, so the saving there is smaller, but it can't be
-negative: a gated flop is never clocked more often than a free one.
+Power at 588 cycles should then be about 40 mW, against the goal of 49.0 mW. At 258 cycles the gated groups load
+about twice as often, so the saving is smaller, about 20 mW, and the added gates cost the same 0.2 mW.
 
 Gates in the tree
 ~~~~~~~~~~~~~~~~~
 
 A gate is a branch point of the tree. It is placed at the centroid of its flops, and the tree below it is built with
-the base's leaves of up to eight sinks, so a gate of 38 flops drives five leaves and a quadrant gate of 272 drives 34
-through a level of its own. The tree above the gates is built and balanced with the 236 free flops and the SRAMs, so
-the gates' insertion delay stays that of the base's branches. The flow reports each gate's distance to its flops'
-centroid, and the clock check measures skew and insertion delay at the port registers against the base's.
+leaves of up to eight sinks, so a gate of 38 flops drives five leaves. The tree above the gates is built and balanced
+with the free flops and the SRAMs. A gate adds its own delay and that of its subtree's top, so the flops' insertion
+delay is expected to rise by about a quarter of a nanosecond against the base's, and the chip sees that rise at every
+port register. The flow reports each gate's distance to its flops' centroid, and the clock check measures skew and
+insertion delay at the port registers against the base's, and each SRAM's clock against its gated read registers
+(limit 0.15 ns).
+
+The revision carries no functional change, so its leaves are not held to the base's six sinks around the quadtree
+engine, the classifier and the command decoder. A later change that adds a flop would join a leaf of the gate whose
+enable covers the flop's loads, or a leaf of the free clock. The clock check still counts the free leaf inputs.
 
 Enable timing
 ~~~~~~~~~~~~~
 
-A gate's enable must settle before the clock rises at the gate, which is the insertion delay below the gate earlier
-than at its flops, about 0.3 ns. Most enables come from registers. Three come from ports:
+A gate's enable must settle a setup time (0.21 to 0.26 ns for ``sg13g2_slgcp_1`` at the slow corner) before the
+clock rises at the gate, and the gate's clock arrives 0.66 to 0.93 ns before its flops' clock. Most enables come from
+registers. Eight gates read ports:
 
-* The input registers' enable reads ``cur_valid``, ``prv_valid`` and ``bgi_valid``, which arrive 3.3 ns after the
-  clock. An AND with the registered ``ready`` leaves about 4.4 ns at the slow corner.
-* The pending set's and context slots' enables decode ``cmd_valid`` and ``cmd_data[31:28]``, which arrive at 4.2 ns.
-* The output record's enable reads ``dec_ready``, which arrives at 4.5 ns, through two gates.
+* The three input registers' gates read ``cur_valid``, ``prv_valid`` and ``bgi_valid``, which arrive 3.3 ns after the
+  mean clock arrival. That leaves about 3.66 ns at the slow corner for the port buffer and an AND with ``ready``.
+* The three context slots' gates decode ``cmd_valid`` and ``cmd_data[31:28]``, which arrive at 4.2 ns.
+* The output record's and the skid record's gates read ``dec_ready``, which arrives at 4.5 ns, through two gates.
 
 Hold at these gates is repaired like hold at any register.
 
@@ -868,16 +898,16 @@ Reset, first cycle and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In reset every enable is low, since it comes from reset registers or from ``accept``, which needs a ``ready``, and
-every ready is low in reset. The gated registers are cleared by their asynchronous reset, which needs no clock. Their
-reset values are never read before the group's first load, with one exception: the pending set's defaults are read by
-the first header after reset. Its gate therefore stays open while the reset is asserted, so the defaults also hold in
-a simulation that models the reset by its edge alone. In the first cycle after reset the enables are those of the base's
-first cycle, so a beat, a command word or a record in that cycle loads its gated register as the base's enable would.
+every ready is low in reset. The gated registers are cleared by their asynchronous reset, which needs no clock, and
+their reset values are never read before the group's first load. In the first cycle after reset the enables are those
+of the base's first cycle, so a beat, a command word or a record in that cycle loads its gated register as the base's
+enable would.
 
 In mode ``shift`` ``scan_en`` opens every gate, so every chain shifts at every edge. The test enable is a port and is
 timed in ``shift`` at the tester's budget. In the capture cycle the gates follow their enables, as the base's 16 do.
-The clock-stop test stops ``clk`` itself, and a gate's latch holds its enable while the clock is stopped low, so a
-stopped clock restarts with the same first edge at a gated register as at a free one.
+The clock-stop test stops ``clk`` low. A gate's latch is transparent then and follows its enable, but the gated clock
+can't rise while ``clk`` is low, so the first edge after the restart reaches a gated register exactly when its enable
+would load it in the base.
 
 Back-pressure
 ~~~~~~~~~~~~~
