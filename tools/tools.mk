@@ -118,6 +118,10 @@ poppy sim --timescale 1ns/1ps +define+FUNCTIONAL -nospecify --threads $(SIMULATI
   $(SIMULATION_MODELS) $(3) $(4) > $(1) 2>&1
 endef
 
+# Further options of a run: a parameter of the bench top, and a VCD of every signal
+simulation_parameter = -G$(1)
+simulation_vcd = -vcd $(1)
+
 # TOOL CHECK
 # These come with the machine, not from a package registry, so a missing one stops the run with its name.
 .PHONY: tools
