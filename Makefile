@@ -215,15 +215,20 @@ include compact.mk
 # COMPACT ECO REVISION
 include compact_eco.mk
 
+# LOW-POWER REVISION
+include lp.mk
+include lp_gates.mk
+include quadtree_walk.mk
+
 # HAND-OFF VIEWS
 # Every configuration, so the rules come after the ECO's and the compact's variables.
 include views.mk
 
 # SIGN-OFF
-# Rebuilds what changed in the base, the ECO revision, the compact derivative and the compact ECO revision up to their
-# GDS, runs the command on each with its figures recorded, then the project's own checks on each. The compact ECO
-# revision has open items in signoff/pending, so a release run leaves its command run out. Every check runs, and the
-# target fails if any of them fails.
+# Rebuilds what changed in the base, the ECO revision, the compact derivative, the compact ECO revision and the
+# low-power revision up to their GDS, runs the command on each with its figures recorded, then the project's own
+# checks on each. The compact ECO revision has open items in signoff/pending, so a release run leaves its command run
+# out. Every check runs, and the target fails if any of them fails.
 # make release runs the same with the command's release bars, under which nothing may stay open, against the figures
 # that make signoff recorded.
 SIGNOFF_OUT ?= build/signoff
@@ -234,7 +239,7 @@ COMPACT_ECO_SIGNOFF = signoff run signoff/sultana_mdu_compact_eco.toml -j $(THRE
   --out $(SIGNOFF_OUT)/sultana_mdu_compact_eco $(SIGNOFF_FLAGS) || status=1;
 COMPACT_ECO_RELEASE_NOTE := echo "sultana_mdu_compact_eco: open item in signoff/pending, no release run";
 
-signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds
+signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds
 	@status=0; \
 	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -247,6 +252,8 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL)
 	$(MAKE) --no-print-directory compact-own-checks || { echo "compact-own-checks: FAIL"; status=1; }; \
 	$(if $(filter --release,$(SIGNOFF_FLAGS)),$(COMPACT_ECO_RELEASE_NOTE),$(COMPACT_ECO_SIGNOFF)) \
 	$(MAKE) --no-print-directory compact-eco-own-checks || { echo "compact-eco-own-checks: FAIL"; status=1; }; \
+	signoff run $(LP_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_lp $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory lp-own-checks || { echo "lp-own-checks: FAIL"; status=1; }; \
 	exit $$status
 
 release:
@@ -255,17 +262,19 @@ release:
 # POWER AT THE APPLICATION'S RATE
 # Sign-off takes power from the sustained workload, whose CTUs run back to back, one every 258 cycles. This target
 # runs the same workload with the sources paced to the application's 588 cycles per CTU, through a configuration
-# in the output folder that adds only the workload's plusargs to each revision's own.
+# in the output folder that adds only the workload's plusargs to each revision's own. The low-power revision's limits
+# already name that workload, so its paced run gives its sign-off figure.
 APPLICATION_CTU_CYCLES := 588
 POWER_PACED_OUT := build/power_paced
 
-.PHONY: power-paced
+.PHONY: power-paced power-full-rate
 
-power-paced: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds
+power-paced: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds
 	$(call paced_power,sultana_mdu,)
 	$(call paced_power,sultana_mdu_eco, +cases=$(ECO_SRC)/tests/cases)
 	$(call paced_power,sultana_mdu_compact,)
 	$(call paced_power,sultana_mdu_compact_eco, +cases=$(ECO_SRC)/tests/cases)
+	$(call paced_power,sultana_mdu_lp,)
 
 # $(1) configuration, $(2) further plusargs of its workload
 define paced_power
@@ -274,6 +283,56 @@ define paced_power
   $(1) $(1) $(APPLICATION_CTU_CYCLES) "$(2)" > $(POWER_PACED_OUT)/$(1).toml
 signoff run $(POWER_PACED_OUT)/$(1).toml -j $(THREADS) --only power --out $(POWER_PACED_OUT)/$(1)
 endef
+
+# POWER AND DROP AT THE FULL RATE
+# The low-power revision's power with the workload unpaced, one CTU every 258 cycles, and the static drop at that
+# power. Its locked limits fix the paced workload, so this configuration takes the base's limits, which are the same
+# but for the power section, with the revision's own settings and the unpaced workload.
+POWER_FULL_RATE := $(POWER_PACED_OUT)/sultana_mdu_lp_full_rate
+
+power-full-rate: $(LP_FINAL).gds
+	@mkdir -p $(POWER_PACED_OUT)
+	@{ printf 'include = "%s"\nname = "sultana_mdu_lp"\n' $(LIMITS); grep -v '^include = ' $(LP_CONFIG); \
+	  printf '\n[power]\nworkload = "+test=workload"\n'; } > $(POWER_FULL_RATE).toml
+	signoff run $(POWER_FULL_RATE).toml -j $(THREADS) --only power,ir --out $(POWER_FULL_RATE)
+
+# POWER ANALYSIS
+# The base's power by kind, unit and register group at both rates, and the share of cycles in which each register
+# group loads, from both workloads simulated on the RTL with every signal dumped. The plan's section Power recovery
+# quotes these tables. power-compare puts the low-power revision's power beside the base's at both rates.
+POWER_ANALYSIS_OUT := build/power_analysis
+POWER_BASE_588 := $(POWER_PACED_OUT)/sultana_mdu/power/instances.tsv
+POWER_BASE_258 := $(POWER_ANALYSIS_OUT)/power_258/power/instances.tsv
+
+.PHONY: power-analysis power-compare
+
+# $(1) run name, $(2) plusargs
+define activity_run
+@echo "activity $(1), log in $(POWER_ANALYSIS_OUT)/$(1).log"
+@$(call run_simulation,$(POWER_ANALYSIS_OUT)/$(1).log,sultana_mdu_tb,$(RTL_FILES) tb/sultana_mdu_tb.sv,\
+  $(call simulation_vcd,$(POWER_ANALYSIS_OUT)/$(1).vcd) $(2) +period_ns=$(FUNC_PERIOD_NS)); \
+  status=$$?; grep -q '^BENCH PASS' $(POWER_ANALYSIS_OUT)/$(1).log && [ $$status -eq 0 ] \
+  || { tail -5 $(POWER_ANALYSIS_OUT)/$(1).log; echo "power-analysis: the $(1) run failed"; exit 1; }
+endef
+
+power-analysis: $(FINAL).gds
+	@mkdir -p $(POWER_ANALYSIS_OUT)
+	$(call paced_power,sultana_mdu,)
+	signoff run signoff/sultana_mdu.toml -j $(THREADS) --only power --out $(POWER_ANALYSIS_OUT)/power_258
+	$(call activity_run,workload_588,+test=workload +ctu_interval=$(APPLICATION_CTU_CYCLES))
+	$(call activity_run,workload_258,+test=workload)
+	python3 scripts/power_table.py --def $(FINAL).def --merge-loops --label 588 --label 258 $(POWER_BASE_588) \
+	  $(POWER_BASE_258) > $(POWER_ANALYSIS_OUT)/power_tables.md
+	python3 scripts/register_activity.py --merge-loops --instances $(POWER_BASE_588) --power-label 588 \
+	  --power 258=$(POWER_BASE_258) --label 588 --label 258 $(POWER_ANALYSIS_OUT)/workload_588.vcd \
+	  $(POWER_ANALYSIS_OUT)/workload_258.vcd > $(POWER_ANALYSIS_OUT)/activity.md
+	@echo "power-analysis: tables in $(POWER_ANALYSIS_OUT)/power_tables.md and activity.md"
+
+power-compare:
+	python3 scripts/power_table.py --merge-loops --label base_588 --label lp_588 --label base_258 --label lp_258 \
+	  $(POWER_BASE_588) $(POWER_PACED_OUT)/sultana_mdu_lp/power/instances.tsv $(POWER_BASE_258) \
+	  $(POWER_FULL_RATE)/power/instances.tsv > $(POWER_ANALYSIS_OUT)/power_compare.md
+	@cat $(POWER_ANALYSIS_OUT)/power_compare.md
 
 # DENSITY
 # The block carries no fill, which is the chip's, so the kit's density rules are run for information and not judged.

@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # Each revision gets its GDS, abstract, netlist and SPEF, Liberty at three corners and SDC for both modes, from its
-# final database. The cell of the ECO revision and of the compact derivative is still sultana_mdu.
+# final database. The cell of the ECO revision, the compact derivative and the low-power revision is still
+# sultana_mdu.
 VIEWS_OUT := build/views
 VIEWS_CHECK_OUT := build/views_check
 VIEW_THREADS ?= 4
@@ -23,9 +24,9 @@ export TYP_LIB_FILES
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_C_UNITS := slow 1.12 typ 1 fast 0.88
 
-.PHONY: views views-base views-eco views-compact views-compact-eco views-check
+.PHONY: views views-base views-eco views-compact views-compact-eco views-lp views-check views-check-lp
 
-views: views-base views-eco views-compact views-compact-eco
+views: views-base views-eco views-compact views-compact-eco views-lp
 
 views-base: $(FINAL).gds
 	$(call write_revision_views,sultana_mdu,$(FINAL))
@@ -38,6 +39,9 @@ views-compact: $(COMPACT_FINAL).gds
 
 views-compact-eco: $(COMPACT_ECO_FINAL).gds
 	$(call write_revision_views,sultana_mdu_compact_eco,$(COMPACT_ECO_FINAL))
+
+views-lp: $(LP_FINAL).gds
+	$(call write_revision_views,sultana_mdu_lp,$(LP_FINAL))
 
 # The extraction runs in OpenROAD, as sign-off's does, so that each SPEF is the one that sign-off reads. The layout
 # tool's own extraction of the same DEF came out 1.4% higher in total capacitance, and up to several percent on a net.
@@ -83,6 +87,10 @@ views-check:
 	$(call check_revision_views,sultana_mdu_eco,$(ECO_FINAL))
 	$(call check_revision_views,sultana_mdu_compact,$(COMPACT_FINAL))
 	$(call check_revision_views,sultana_mdu_compact_eco,$(COMPACT_ECO_FINAL))
+	$(call check_revision_views,sultana_mdu_lp,$(LP_FINAL))
+
+views-check-lp:
+	$(call check_revision_views,sultana_mdu_lp,$(LP_FINAL))
 
 # $(1) revision, $(2) final database without its extension, $(3) mode, $(4) corner
 define time_boundary

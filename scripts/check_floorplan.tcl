@@ -80,9 +80,19 @@ foreach {figure value} [list die_area_um2 $die_area core_aspect [expr {$core_wid
     pass [format "%s %.3f, %s" $figure $value $range]
   }
 }
+# A revision whose settings hold the core at a number of rows keeps that core, whatever its cell area.
 set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
 if {$property eq "NULL"} {
   fault "the database holds no synthesized cell area"
+} elseif {[info exists core_rows]} {
+  set rows [expr {$core_height / [um [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+  set utilization [expr {([$property getValue] + $macro_area) / $core_area}]
+  if {abs($rows - $core_rows) > 0.01} {
+    fault [format "core %.2f rows high, not %d" $rows $core_rows]
+  } else {
+    pass [format "core %d rows high, floorplan utilization %.1f%% of the synthesized cells and macros" $core_rows \
+      [expr {100 * $utilization}]]
+  }
 } else {
   set utilization [expr {([$property getValue] + $macro_area) / $core_area}]
   if {abs($utilization - $floorplan_utilization) > 0.005} {

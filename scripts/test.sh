@@ -36,6 +36,14 @@ step compact-flow make compact-place
 step compact-early make compact-early
 step compact-floorplan make compact-check-floorplan
 step compact-eco-bench make compact-eco-bench
+step lp-bench make lp-bench
+step lp-gate-check make lp-gate-check
+step quadtree-walk make quadtree-walk
+step lp-flow make lp-place
+step lp-early make lp-early
+step lp-floorplan make lp-check-floorplan
+step lp-outline make lp-check-outline
+step lp-equivalence make lp-equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
