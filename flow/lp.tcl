@@ -61,6 +61,25 @@ proc gate_place {x y} {
   list $x $y
 }
 
+# HOLD MARGINS
+# The base repairs every hold end to 0.15 ns, a margin that the banks' inputs need. Behind 85 gates most short
+# flop-to-flop paths, scan hops above all, run between two gates' subtrees, where the 5% derate on the clock path that
+# the two flops don't share takes about 0.04 ns. Some 2,300 such ends then read under 0.15 ns and took 1,900 hold
+# buffers, though only 88 of them missed. The flops are therefore repaired to 0.10 ns, and once the tree is built the
+# SRAMs' clock pins get 0.05 ns of hold uncertainty over the constraints' own, so that the banks' inputs keep 0.15 ns.
+set sram_hold_extra 0.05
+set hold_margin 0.10
+
+if {[info procs read_constraints_plain] eq "" && [info procs read_constraints] ne ""} {
+  rename read_constraints read_constraints_plain
+  proc read_constraints {} {
+    read_constraints_plain
+    if {![info exists ::clock_tree_built]} return
+    set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+    set_clock_uncertainty -hold [expr {0.05 + $::sram_hold_extra}] $macro_clocks
+  }
+}
+
 # ANTENNAS AFTER REPAIR
 # Hold repair at global route buffers the banks' data inputs after the antennas were repaired, and the incremental
 # route that follows can break the rule again on such a net, as on three nets of the first run. The antennas are
@@ -71,8 +90,9 @@ proc gate_place {x y} {
 # the banks' data inputs, and its new nets are only estimated. One gated hold register of the cur stream then met
 # hold at A_DIN by 19 ps in the flow and missed it by 9.5 ps at sign-off, whose fast corner reads up to 0.05 ns less.
 # So once routed, the wires are extracted again, hold is repaired to a margin over that gap, and the changed nets
-# are routed again before the stage ends.
-set routed_hold_margin 0.08
+# are routed again before the stage ends. The banks' inputs are repaired to 0.08 ns there, which with the SRAMs' added
+# uncertainty above is a margin of 0.03 ns for the rest, whose flow and sign-off figures agree.
+set routed_hold_margin [expr {0.08 - $sram_hold_extra}]
 
 if {[info commands run_hook] ne "" && [info commands run_hook_plain] eq ""} {
   rename run_hook run_hook_plain
