@@ -90,7 +90,8 @@ if {[info procs read_constraints_plain] eq "" && [info procs read_constraints] n
 # the banks' data inputs, and its new nets are only estimated. One gated hold register of the cur stream then met
 # hold at A_DIN by 19 ps in the flow and missed it by 9.5 ps at sign-off, whose fast corner reads up to 0.05 ns less.
 # So once routed, the wires are extracted again, hold is repaired to a margin over that gap, and the changed nets
-# are routed again before the stage ends. The banks' inputs are repaired to 0.08 ns there, which with the SRAMs' added
+# are routed again before the stage ends. The limits are repaired on the same wires, since the base's repair saw
+# them before its own second route, which left one hold register's repair buffer at 316 fF against 300 fF. The banks' inputs are repaired to 0.08 ns there, which with the SRAMs' added
 # uncertainty above is a margin of 0.03 ns for the rest, whose flow and sign-off figures agree.
 set routed_hold_margin [expr {0.08 - $sram_hold_extra}]
 
@@ -109,6 +110,7 @@ if {[info commands run_hook] ne "" && [info commands run_hook_plain] eq ""} {
         read_spef -corner $corner $::out/$::stage.hold.spef
       }
       repair_timing -hold -hold_margin $::routed_hold_margin
+      repair_design -cap_margin $::limit_margin -slew_margin $::limit_margin
       detailed_placement
       check_placement -verbose
       global_route -start_incremental
