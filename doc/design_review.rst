@@ -12,7 +12,9 @@ from the compact's layout runs. Cases 42 to 50 come from a review of the spare c
 the compact, given the requirements, the change's goals, the specification and the plan, and cases 51 to 56 from the runs of the compact
 with spares and of its metal-only change. Cases 57 to 61 come from a review of both modes' constraints, the crossing and
 inserted entries and the test parts of the integration notes, given the requirements and the scan protocol, and case
-62 from tracing the compact's static drop.
+62 from tracing the compact's static drop. Cases 63 to 70 come from a review of the plan's section Power recovery for
+the low-power revision, given the requirements, the interface specification, the test protocol and that revision's
+RTL, and cases 71 to 79 from its bench, mutant, power and layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +426,126 @@ inserted entries and the test parts of the integration notes, given the requirem
      - None. The drop is 0.157% against the 3% limit, the spares add no current there, and the grid is frozen under
        the compact ECO revision's base layers.
      - run 57
+   * - 63
+     - The plan's power derivation split the flops' power 80% clock and 20% data from the two rates, but 5 mW of the
+       fall between the rates is in the flops behind the base's gates, whose clocks slow with the rate. It also counted
+       the FIFO entries at 44% instead of 5.5%, named groups that did not add up to its flop counts, expected 1 mW from
+       the removed enable multiplexers (0.09 mW measured), said the saving at 258 cycles can't be negative and said the
+       SRAMs draw nothing with ``A_MEN`` low.
+     - minor
+     - The plan sorts the flops into four classes by clocking and load share, counts 5,574 clock edges a cycle before
+       and about 1,220 after, drops the multiplexer row, counts the added gates and states the SRAMs' small idle
+       clock energy.
+     - sign-off's power on the revision at 588 cycles and the project's run at 258 cycles, runs 65 and 66
+   * - 64
+     - The plan gave a gate's clock lead over its flops as 0.3 ns and left 4.4 ns for the enables read from the
+       ``valid`` ports. The layout gives a lead of 0.66 to 0.93 ns and the gate cell a setup of 0.21 to 0.26 ns,
+       leaving 3.66 ns, and the list of gates fed from ports missed the skid record's gate on ``dec_ready``.
+     - minor
+     - The plan gives the measured lead and setup and lists the eight gates fed from ports.
+     - sign-off's timing of the revision, run 65
+   * - 65
+     - The plan said a gate's latch holds its enable while the clock is stopped low. The latch is transparent then.
+     - minor
+     - Restated: the latch follows its enable, but the gated clock can't rise while ``clk`` is low, so the first edge
+       after the restart reaches a gated register as in the base.
+     - ``+test=clock_stop`` on the RTL and both netlists (run 65), ``make lp-gate-check``
+   * - 66
+     - The revision's flow settings build every leaf with up to eight sinks, so the base's six-sink leaves around the
+       quadtree engine, the classifier and the command decoder are gone without a word, and a later change would have
+       to join a gated leaf whose enable covers its loads.
+     - minor
+     - The plan states that the revision carries no functional change, so its leaves take eight sinks, and where a
+       later flop would join. The clock check still counts the free leaf inputs.
+     - ``make lp-check-clock``, run 65
+   * - 67
+     - No check sees a gate that stays open. With every lane gate's enable tied high all ten runs of the locked bench
+       pass, and so they do for every group clocked 100% before, about 4 mW of the saving.
+     - minor
+     - ``make lp-gate-check`` runs six runs of the locked bench on the revision's RTL with a checker bound into the
+       design, which fails a gate that pulses while its unit is idle, misses a load, pulses in reset or glitches.
+     - ``make lp-gate-check``; ``tests/faults/lp_gate_left_open.patch`` passes the bench and fails the check
+   * - 68
+     - The first RTL kept the pending set's gate open during reset, which serves only a simulation that starts from a
+       random state with the reset already low. In hardware the asynchronous reset sets the defaults without a clock.
+     - minor
+     - The pending set keeps its enable on the free clock (85 flops, 0.43 mW), and no gate is open in reset.
+     - sign-off's bench and netlist simulations, run 65; ``make lp-gate-check``
+   * - 69
+     - The plan said the gates leave the flops' insertion delay at the base's. The gates add a level: the mean
+       register latency rises by about 0.25 ns and the skew from 0.156 to 0.182 ns, and each bank's clock leads its
+       gated read registers by up to 0.141 ns against the limit of 0.15 ns.
+     - minor
+     - The plan predicts the rise, the integration notes give it as a difference at the boundary, and the clock
+       check measures the banks against their read registers.
+     - ``make lp-check-clock`` and ``make lp-port-clock``, the views, runs 65 and 67
+   * - 70
+     - The README gave no cell or clock gate count for the revision.
+     - minor
+     - The README's column gives both.
+     - sign-off's size check, run 65
+   * - 71
+     - With the pending set gated and its gate closed in reset, every run of the locked bench failed: a simulation
+       from a random state whose synchronized reset starts low never clocks the gated registers in reset, so the first
+       CTUs read a threshold of 0 instead of the default 20 and their background update went wrong.
+     - minor
+     - First the gate was opened in reset, then, after case 68, the pending set went back to the free clock.
+     - sign-off's bench on the revision's RTL, run 62
+   * - 72
+     - Mutant 28 of the revision's draw, the no-foreground flag of 16x16 node 4 stuck at 0, survives the locked bench.
+       Its scenes never make that node uncovered without foreground under a parent with foreground, so the records
+       don't change.
+     - minor
+     - None in the design. A unit bench of the quadtree engine, written from the specification, covers every flag at
+       every depth and position, with directed cases for each 16x16 and 32x32 node uncovered without foreground under
+       a parent with foreground.
+     - ``make quadtree-walk``; ``tests/faults/quadtree_no_foreground_stuck.patch`` fails it
+   * - 73
+     - Mutant 20 of the revision's draw, a context slot that is never reset, survives: a slot is read only after a
+       header writes it, so no input sequence can show it.
+     - minor
+     - None.
+     - run 65
+   * - 74
+     - Sign-off's SRAM power weights each macro state by the product of the pins' duties, as if a read and a write
+       could come together. From the simulated pin states the banks would draw about 35.9 mW at 588 cycles, not
+       18.25 mW.
+     - minor
+     - None. The accesses are the same in every revision and the goal is set on sign-off's figure. The plan and the
+       README state the estimate.
+     - run 61
+   * - 75
+     - The global placer put the revision's gates where their enable logic is, up to 753 um from their flops (median
+       281 um), and the tree builder moved one of the classifier's a further 200 um to suit its upper levels, so a
+       gate's subtree would start far from its flops.
+     - minor
+     - The clock tree stage moves each gate to its flops' centroid, legalizes it and holds it while the tree is built.
+       All 85 end within 8.8 um of that place.
+     - the clock tree stage's gate report, run 65
+   * - 76
+     - The tree reached the banks 0.10 to 0.18 ns before their read registers, which stand behind gates in the
+       revision, against the clock check's limit of 0.15 ns.
+     - minor
+     - A buffer ahead of each SRAM clock pin; every offset is within 0.08 ns.
+     - ``make lp-check-clock``, run 65
+   * - 77
+     - A gated hold register's path into a bank met hold in the flow by 19 ps and missed it at sign-off by 9.5 ps, on a
+       net that the routed repair had buffered and that was only estimated.
+     - minor
+     - The detailed route stage extracts the routed wires again, repairs hold and the limits on them and routes the
+       changed nets again.
+     - sign-off's hold, run 65
+   * - 78
+     - The revision took 2,872 hold buffers against the base's 967. Most scan hops and many short paths now run
+       between two gates' subtrees, where the derate on the clock path that the two flops don't share takes about
+       0.04 ns, so 2,295 ends fell under the flow's 0.15 ns hold margin, which only the banks' inputs need.
+     - minor
+     - Flops are repaired to 0.10 ns and the banks keep 0.15 ns through hold uncertainty at the SRAM clock pins:
+       904 hold buffers. Chains ordered by subtree would save more, but were not taken.
+     - sign-off's hold and the hold buffer count, runs 64 and 65
+   * - 79
+     - The routed hold repair moved cells after the base's routed limit repair had read the wires, and left one repair
+       buffer at 316.1 fF against 300 fF at the slow corner.
+     - minor
+     - The routed hold repair repairs slew and capacitance on the same extraction.
+     - sign-off's electrical check, run 65

@@ -1,8 +1,8 @@
 Sultana-MDU integration notes
 =============================
 
-Sultana-MDU is delivered as a hard block for flat placement in the encoder's top level, in two revisions, and in a
-compact derivative with a smaller outline (see its own section). The base
+Sultana-MDU is delivered as a hard block for flat placement in the encoder's top level, in two revisions, in a
+compact derivative with a smaller outline and in a low-power revision of the base (see their own sections). The base
 revision (``sultana_mdu``) is the frozen design. The ECO revision (``sultana_mdu_eco``) adds the two functional changes
 of the ECO note by a scripted change of the routed base, and its cell is still called ``sultana_mdu``. Both have the
 same outline, pins, power grid and clock tree, so the chip can place either in the same spot. The ports and their
@@ -581,6 +581,58 @@ equivalence with the patched RTL and the frozen layout pass. Its hand-off views 
 The spares that the revision leaves free are listed in ``doc/spare_map.tsv``, one line each: cell, function, place
 and the unit of the 20 nearest registers. ``make spare-map`` writes it from the final layout. Of them, 468 are A22OI,
 375 inverters, 299 NAND2, 226 NOR2 and 68 flops, most of them in the classifier's and the quadtree engine's rows.
+
+Low-power revision
+------------------
+
+The low-power revision (``sultana_mdu_lp``) has the base's function, ports and their behaviour, outline, pins and pin
+positions, supply pins, macro placement, grid and scan chains (eight, of 910 or 911 flops), so it takes the base's
+place on the chip. Its cell is still called ``sultana_mdu``. It has 85 clock gates where the base has 16, and its own
+clock tree, placement and routing. It carries neither ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Low-power revision
+   * - power, one CTU every 588 cycles
+     - 65.6 mW
+     - 39.9 mW (run 65)
+   * - power, CTUs back to back (258 cycles)
+     - 131.0 mW
+     - 111.1 mW (run 66)
+   * - static drop at that power, with ideal supplies at the pins
+     - 0.11% on VSS, 0.09% on VDD
+     - 0.10% on VSS, 0.11% on VDD (run 66)
+   * - current at 1.2 V, 258 cycles
+     - about 110 mA
+     - about 93 mA
+   * - register clock insertion delay at the slow corner, mean
+     - 1.297 ns
+     - 1.722 ns (run 65, the flow's extraction)
+   * - register clock insertion delay at the fast corner, mean
+     - 0.577 ns
+     - 0.757 ns
+
+What differs at the boundary:
+
+- The clock reaches the registers about 0.43 ns later at the slow corner and 0.18 ns later at the fast corner, since
+  every gated branch has the gate and its subtree in it. The port budgets count from the mean clock arrival, so the
+  budgets are the base's, but the revision's Liberty views differ from the base's in every arc: outputs change later
+after the clock edge at the pin, and inputs must be held longer after it.
+  A chip that balances its own tree to the block's clock pin must take the revision's views, not the base's.
+- The input registers of ``cur``, ``prv`` and ``bgi`` load only when their stream's ``valid`` and ``ready`` are both
+  high. The ``valid`` pins therefore also drive the gates' enables, whose setup is checked at the gate, earlier than
+  at the registers: the worst of them keeps +2.52 ns at the slow corner. ``cmd_valid`` and ``dec_ready`` drive gates
+  too (+1.48 and +1.90 ns).
+- Data on the input buses while ``valid`` is low is never loaded, so it may toggle or hold as the fetch engine likes.
+  The base loaded it and discarded it.
+- ``scan_en`` opens every gate in ``shift``. It is timed there into 7,367 pins, 85 of them the gates' test enables,
+  with +18.96 ns of setup and +0.128 ns of hold at the worst pins (run 65).
+
+The views of both modes at three corners are written from the revision's final layout, and every port of them is
+within 20 ps of the block but ``bgo_ready`` and ``prv_data[1]`` in ``shift``, 38 ps at worst (run 67).
 
 Estimates and what was not checked
 ----------------------------------

@@ -59,3 +59,10 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 58,scan_enable.rst,6_1_final,,,,,,,,"views and views-check of all four configurations: shift views carry scan_en setup and hold; every port within 20 ps but bgo_ready of base and ECO (55 ps); views age check now covers the constraints"
 59,scan_enable.rst,6_1_final,1.153,0,0.032,0,0,765626,50.4,"make signoff in a clean clone of 9cf42de, 49 minutes: SIGNOFF PASS on base, ECO and compact, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; figures as recorded; DEF, netlist and GDS of all four equal to release 1.2 (run 53) by make layout-digest"
 60,scan_enable.rst,6_1_final,1.153,0,0.032,0,0,765626,50.4,"make release in the clone of run 59 at 9cf42de, 32 minutes: SIGNOFF PASS under the release bars on base, ECO and compact, 31 checks each; no release run for the compact ECO revision, which is open; every own check passes"
+61,low_power.rst,6_1_final,,,,,,,,"make power-analysis on the base of release 1.3: 65.602 mW at 588 cycles per CTU and 131.031 at 258; flops 30.6 mW at 588, 3,755 flops behind recirculating enables draw 17.4 mW while loading in under 6% of cycles; register loads from RTL simulations of both workloads"
+62,low_power.rst,6_1_final,1.21,0,0.09,,,,,"first low-power RTL: every bench run failed with the pending set's gate closed in reset (defaults lost from a random start); with it open in reset the bench passed and the first layout, 86 gates, drew 38.50 mW at 588 cycles (setup and hold from the flow)"
+63,low_power.rst,6_1_final,0.879,0,0.057,0,0,,,"85 gates, gates at their flops' centroid, SRAM clocks aligned to their gated read registers, hold repaired on routed wires: sign-off passed all but its record, 39.93 mW at 588 cycles, 2,872 hold buffers against the base's 967"
+64,low_power.rst,4_1_cts,,,,,,,,"hold buffer trace: 2,295 ends between two gates' subtrees under the 0.15 ns margin from the derate on unshared clock paths, 88 missing; flops repaired to 0.10 ns and banks kept at 0.15 ns by SRAM clock pin uncertainty: 904 hold buffers; sign-off's electrical check then failed on one buffer at 316.1 fF, mended by a limit repair on the routed extraction"
+65,low_power.rst,6_1_final,1.010,0,0.077,0,0,713631,49.0,"signoff --record of sultana_mdu_lp at a1936c2: SIGNOFF PASS, 30 passed; 39.913 mW at 588 cycles (goal 49.0), drop 0.059%; mutants 26 of 30; every own check passes, the clock gate checker and quadtree walk among them"
+66,low_power.rst,6_1_final,,,,,,,,"make power-full-rate and power-compare: 111.14 mW at 258 cycles against the base's 131.03; drop 0.11% on VDD and 0.10% on VSS at that power"
+67,low_power.rst,6_1_final,,,,,,,,"views-lp and views-check-lp: every port within 20 ps but bgo_ready and prv_data[1] in shift, 38.4 ps at worst; VIEWS CHECK PASS"

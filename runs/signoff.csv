@@ -65,3 +65,19 @@ sultana_mdu_eco,setup_slack_ns,0.153138
 sultana_mdu_eco,synth_cells,29999
 sultana_mdu_eco,timed_endpoints,53408
 sultana_mdu_eco,wire_length_um,3.22919e+06
+sultana_mdu_lp,bench_ctu_cycles,258
+sultana_mdu_lp,bench_lanes,16
+sultana_mdu_lp,bench_latency_cycles,95
+sultana_mdu_lp,cell_area_um2,713631
+sultana_mdu_lp,core_area_um2,3.82837e+06
+sultana_mdu_lp,ctu_cycles_over_plan,2
+sultana_mdu_lp,die_area_um2,3.91947e+06
+sultana_mdu_lp,excepted_endpoints,0
+sultana_mdu_lp,exceptions,3
+sultana_mdu_lp,hold_slack_ns,0.077282
+sultana_mdu_lp,period_ns,8.333
+sultana_mdu_lp,power_mw,39.9126
+sultana_mdu_lp,setup_slack_ns,1.01005
+sultana_mdu_lp,synth_cells,22616
+sultana_mdu_lp,timed_endpoints,53445
+sultana_mdu_lp,wire_length_um,3.06551e+06
