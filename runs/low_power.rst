@@ -344,6 +344,33 @@ at three corners and SDC, and timed every port of the views against the block:
    0.371 ns), 0 over 20 ps
    VIEWS CHECK PASS sultana_mdu_lp
 
+Runs 68 and 69: whole sign-off from a clean clone
+-------------------------------------------------
+
+``make signoff`` in a clean clone of commit 831eeb4 (run 68, 59 minutes) and ``make release`` in a second clean
+clone of the same commit at the same time (run 69, 44 minutes). Both rebuilt all five configurations from the RTL to
+the GDS at 8 threads.
+
+.. code-block:: text
+
+   SIGNOFF PASS sultana_mdu: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS sultana_mdu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS sultana_mdu_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF OPEN sultana_mdu_compact_eco (not signed off): 30 passed; open: slack; not applicable: rebuilt, levels, record
+   SIGNOFF PASS sultana_mdu_lp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The release run gave SIGNOFF PASS under the release bars on the base, the ECO revision, the compact and the low-power
+revision, 31 checks each, and made no command run for the compact ECO revision, which has its pending row. Every own
+check of both runs passed, and the recorded figures were rewritten unchanged. ``make layout-digest`` in the clone gave
+the twelve digests of release 1.3 for the four earlier configurations, and ``make lp-layout-digest`` the same three
+as the layout of run 65:
+
+.. code-block:: text
+
+   b17bf4dc0d40364bb6d3ffa00030078dcdd0c0586498f5784bf75f3a8fd08c9e  build/lp/flow/6_1_final.def
+   d643ce07224bdb0265cf236b03b97ac6236da9d6a98999147a746f9f66a2ab1b  build/lp/flow/6_1_final.v
+   a0dc2646dd75ea2366e4fa4657777c6eeb53a899cd231ada7c0f16f1a645e67b  build/lp/flow/6_1_final.gds
+
 Not checked
 -----------
 

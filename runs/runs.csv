@@ -66,3 +66,5 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 65,low_power.rst,6_1_final,1.010,0,0.077,0,0,713631,49.0,"signoff --record of sultana_mdu_lp at a1936c2: SIGNOFF PASS, 30 passed; 39.913 mW at 588 cycles (goal 49.0), drop 0.059%; mutants 26 of 30; every own check passes, the clock gate checker and quadtree walk among them"
 66,low_power.rst,6_1_final,,,,,,,,"make power-full-rate and power-compare: 111.14 mW at 258 cycles against the base's 131.03; drop 0.11% on VDD and 0.10% on VSS at that power"
 67,low_power.rst,6_1_final,,,,,,,,"views-lp and views-check-lp: every port within 20 ps but bgo_ready and prv_data[1] in shift, 38.4 ps at worst; VIEWS CHECK PASS"
+68,low_power.rst,6_1_final,1.010,0,0.077,0,0,713631,49.0,"make signoff in a clean clone of 831eeb4, 59 minutes: SIGNOFF PASS on base, ECO, compact and low-power revision, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; figures as recorded; four earlier layouts equal to release 1.3 by make layout-digest, the low-power layout equal to run 65's (figures of the low-power revision)"
+69,low_power.rst,6_1_final,1.010,0,0.077,0,0,713631,49.0,"make release in a second clean clone of 831eeb4, 44 minutes: SIGNOFF PASS under the release bars on base, ECO, compact and low-power revision, 31 checks each; no release run for the compact ECO revision; every own check passes"
