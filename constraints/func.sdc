@@ -1,5 +1,9 @@
 # CLOCK
-create_clock -name clk -period 8.333 [get_ports clk]
+# 120 MHz. The 150 MHz speed grade's constraints set clock_period and static_budget (30% of its period, the reset and
+# test ports' budget) and then read this file.
+if {![info exists clock_period]} { set clock_period 8.333 }
+if {![info exists static_budget]} { set static_budget 2.5 }
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_timing_derate -early 0.95
@@ -52,7 +56,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports {dec_data[*] dec_valid}]
 
 # RESET AND TEST
 set south_static [get_ports {rst_n test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 2.5 $south_static
+set_input_delay {*}$outside -max $static_budget $south_static
 set_input_delay {*}$outside -min 0.0 $south_static
-set_output_delay {*}$outside -max 2.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $static_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
