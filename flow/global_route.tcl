@@ -26,6 +26,11 @@ check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental
 
+# Repair adds and moves cells, so a net can break the antenna rule again.
+if {[check_antennas] > 0} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+}
+
 # TIMING
 estimate_parasitics -global_routing
 report_worst_slack -max
