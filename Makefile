@@ -220,6 +220,9 @@ include lp.mk
 include lp_gates.mk
 include quadtree_walk.mk
 
+# COPIED UNITS
+include copies.mk
+
 # HAND-OFF VIEWS
 # Every configuration, so the rules come after the ECO's and the compact's variables.
 include views.mk
