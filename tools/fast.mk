@@ -10,3 +10,13 @@ define run_fast_synthesis
   > $(FAST_OUT)/logs/1_synth.log 2>&1 || { tail -30 $(FAST_OUT)/logs/1_synth.log; exit 1; }
 @grep -E 'FLOW-040' $(FAST_OUT)/logs/1_synth.log
 endef
+
+# ENDPOINT SLACKS
+# $(1) database, $(2) its parasitics, or empty for estimates, $(3) constraints, $(4) table, $(5) 1 where the clock
+# tree is built
+define run_endpoint_slacks
+@echo "endpoint slacks: $(1) under $(3), log in $(4:.tsv=.log)"
+@CHECK_DB=$(1) CHECK_SPEF=$(2) $(if $(2)$(5),CHECK_CLOCKS_BUILT=1) FUNC_SDC=$(3) REPORT_FILE=$(4) \
+  laypnr -threads $(THREADS) -no_splash -exit scripts/endpoint_slacks.tcl > $(4:.tsv=.log) 2>&1 \
+  || { tail -20 $(4:.tsv=.log); exit 1; }
+endef
