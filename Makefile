@@ -220,6 +220,9 @@ include lp.mk
 include lp_gates.mk
 include quadtree_walk.mk
 
+# 150 MHZ SPEED GRADE
+include fast.mk
+
 # COPIED UNITS
 include copies.mk
 
