@@ -16,6 +16,7 @@ endef
 NO_GUESS_ALLOW_5_2_detail_route := DRT-9890
 NO_GUESS_ALLOW_6_1_final := DRT-9890
 NO_GUESS_ALLOW_5_3_eco := DRT-9890
+NO_GUESS_ALLOW_5_3_routed_repair := DRT-9890
 
 # $(1) script, $(2) stage, $(3) input, $(4) output folder if not the base's, $(5) further environment
 define run_layout
