@@ -225,6 +225,7 @@ include fast.mk
 
 # COPIED UNITS
 include copies.mk
+include sram_power.mk
 
 # HAND-OFF VIEWS
 # Every configuration, so the rules come after the ECO's and the compact's variables.
@@ -282,11 +283,11 @@ power-paced: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FI
 	$(call paced_power,sultana_mdu_compact_eco, +cases=$(ECO_SRC)/tests/cases)
 	$(call paced_power,sultana_mdu_lp,)
 
-# $(1) configuration, $(2) further plusargs of its workload
+# $(1) configuration, $(2) further plusargs of its workload, $(3) cycles per CTU if not the base's
 define paced_power
 @mkdir -p $(POWER_PACED_OUT)
 @printf 'include = "signoff/%s.toml"\nname = "%s"\n\n[power]\nworkload = "+test=workload +ctu_interval=%s%s"\n' \
-  $(1) $(1) $(APPLICATION_CTU_CYCLES) "$(2)" > $(POWER_PACED_OUT)/$(1).toml
+  $(1) $(1) $(or $(3),$(APPLICATION_CTU_CYCLES)) "$(2)" > $(POWER_PACED_OUT)/$(1).toml
 signoff run $(POWER_PACED_OUT)/$(1).toml -j $(THREADS) --only power --out $(POWER_PACED_OUT)/$(1)
 endef
 

@@ -53,7 +53,8 @@ $(eval $(call fast_stage,3_2_detail_place,$(FAST_FLOW_OUT)/3_1_global_place.odb,
 $(eval $(call fast_stage,4_1_cts,$(FAST_FLOW_OUT)/3_2_detail_place.odb,fast_cts,,cts))
 $(eval $(call fast_stage,5_1_global_route,$(FAST_FLOW_OUT)/4_1_cts.odb,global_route))
 $(eval $(call fast_stage,5_2_detail_route,$(FAST_FLOW_OUT)/5_1_global_route.odb,detail_route))
-$(eval $(call fast_stage,6_1_final,$(FAST_FLOW_OUT)/5_2_detail_route.odb,final))
+$(eval $(call fast_stage,5_3_routed_repair,$(FAST_FLOW_OUT)/5_2_detail_route.odb,fast_routed_repair))
+$(eval $(call fast_stage,6_1_final,$(FAST_FLOW_OUT)/5_3_routed_repair.odb,final))
 
 fast-floorplan: $(FAST_FLOW_OUT)/2_2_power_grid.odb
 fast-place: $(FAST_PLACED).odb
@@ -136,3 +137,89 @@ fast-classes: $(FAST_FINAL).gds
 	  placed=$(FAST_OUT)/classes/placed_func.tsv global-route=$(FAST_OUT)/classes/global_route_func.tsv \
 	  final=$(FAST_OUT)/classes/final_func.tsv > $(FAST_OUT)/classes/classes.rst
 	@cat $(FAST_OUT)/classes/classes.rst
+
+# OWN CHECKS OF THE 150 MHZ SPEED GRADE
+# Each check rebuilds nothing and logs under build/fast/checks. fast-own-checks brings the layout up to date first,
+# runs every check and fails if any of them fails. The simulations run at the grade's period.
+FAST_CHECKS := $(FAST_OUT)/checks
+FAST_PERIOD_NS := 6.667
+FAST_OWN_CHECKS := fast-check-floorplan fast-check-outline fast-check-layout fast-check-clock fast-reset-xcheck \
+  fast-scan-sim fast-sram-read-check
+
+.PHONY: fast-own-checks fast-port-clock $(FAST_OWN_CHECKS)
+
+$(FAST_CHECKS)/logs:
+	@mkdir -p $@
+
+fast-own-checks: $(FAST_FINAL).gds
+	@status=0; \
+	for check in $(FAST_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+# FLOORPLAN, LAYOUT AND CLOCK
+# The clock check holds each macro's clock to its planned advance over its read registers.
+fast-check-floorplan fast-check-layout fast-check-clock: private FLOW_OUT := $(FAST_CHECKS)
+fast-check-floorplan fast-check-layout: private LIMITS := $(FAST_LIMITS)
+
+fast-check-floorplan: | $(FAST_CHECKS)/logs
+	$(call need_file,$@,$(FAST_PLACED).odb,fast-place)
+	$(call run_check,$(FAST_PLACED).odb,$(FAST_ENTRY))
+
+fast-check-layout: | $(FAST_CHECKS)/logs
+	$(call need_file,$@,$(FAST_FINAL).odb,fast-final)
+	$(call run_check,$(FAST_FINAL).odb,$(FAST_ENTRY))
+
+fast-check-clock: | $(FAST_CHECKS)/logs
+	$(call need_file,$@,$(FAST_FINAL).odb,fast-final)
+	$(call need_file,$@,$(FAST_FINAL).spef,fast-final)
+	$(call run_clock_check,$(FAST_FINAL).odb,$(FAST_FINAL).spef,$(FAST_ENTRY))
+	@$(MAKE) --no-print-directory fast-port-clock
+
+# OUTLINE
+# Die, rows, tracks, pins, macros and the whole supply grid of the grade's power grid stage against the base's.
+FAST_OUTLINE_DEF ?= $(FAST_FLOW_OUT)/2_2_power_grid.def
+
+fast-check-outline: | $(FAST_CHECKS)/logs
+	$(call need_file,$@,$(FLOW_OUT)/2_2_power_grid.def,power_grid)
+	$(call need_file,$@,$(FAST_OUTLINE_DEF),fast-floorplan)
+	@echo "fast-check-outline: $(FLOW_OUT)/2_2_power_grid.def against $(FAST_OUTLINE_DEF), log in $(FAST_CHECKS)/check_outline.log"
+	@python3 scripts/compare_outline.py $(FLOW_OUT)/2_2_power_grid.def $(FAST_OUTLINE_DEF) 2>&1 \
+	  | tee $(FAST_CHECKS)/check_outline.log; exit $${PIPESTATUS[0]}
+
+# PORT REGISTER CLOCKS
+# Insertion delay and skew at the registers behind each port group, from the routed database and its parasitics;
+# make port-clock gives the base's.
+FAST_PORT_CLOCK_DB ?= $(FAST_FINAL)
+
+fast-port-clock: | $(FAST_CHECKS)/logs
+	$(call need_file,$@,$(FAST_PORT_CLOCK_DB).odb,fast-final)
+	$(call run_port_clock_report,$(FAST_PORT_CLOCK_DB).odb,$(wildcard $(FAST_PORT_CLOCK_DB).spef),$(FAST_CHECKS)/port_clock.log,$(FAST_ENTRY))
+
+# RESET, SCAN AND SRAM READ
+fast-reset-xcheck: private SIMULATION_OUT := $(FAST_CHECKS)
+fast-reset-xcheck: private FUNC_PERIOD_NS := $(FAST_PERIOD_NS)
+fast-reset-xcheck: | $(FAST_CHECKS)/logs
+	$(call need_file,$@,$(FAST_SYNTH),fast-synth)
+	$(call reset_xcheck,rtl,$(FAST_RTL_FILES))
+	$(call reset_xcheck,netlist,$(FAST_SYNTH))
+
+FAST_SCAN_NETLIST ?= $(FAST_FINAL).v
+
+fast-scan-sim:
+	$(call need_file,$@,$(FAST_SCAN_NETLIST),fast-final)
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FAST_SCAN_NETLIST) SIMULATION_OUT=$(FAST_CHECKS)
+
+fast-sram-read-check:
+	@$(MAKE) --no-print-directory sram-read-check SIMULATION_OUT=$(FAST_CHECKS) FUNC_PERIOD_NS=$(FAST_PERIOD_NS) \
+	  SRAM_READ_FILES="$(FAST_RTL_FILES) tb/sultana_mdu_tb.sv tb/sram_read_check.sv"
+
+# POWER AT THE APPLICATION'S RATE
+# 735 cycles per CTU at 150 MHz, the base's 588 at 120 MHz.
+FAST_CTU_CYCLES := 735
+
+.PHONY: fast-power-paced
+
+fast-power-paced: $(FAST_FINAL).gds
+	$(call paced_power,sultana_mdu_fast,,$(FAST_CTU_CYCLES))

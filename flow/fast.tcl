@@ -16,12 +16,35 @@ if {[info exists ::env(FLOW_SCRIPT)] && $::env(FLOW_SCRIPT) eq "flow/floorplan.t
 }
 
 # CLOCK TREE
-# Each macro's clock advance over its read registers, with the buffer that feeds its clock pin from an upper tree net.
+# Each macro's clock advance over its read registers at the slow corner, and the buffer that feeds its clock pin
+# from an upper tree net. The tree's levels come in steps of 0.1 to 0.3 ns, so the clock check holds each advance to
+# a window: the neighbor SRAM's read needs 0.51 ns and its inputs keep 1.25 ns at 6.667 ns, the banks' reads needed up
+# to 0.27 ns in the base's layout and their address and enables keep 0.71 ns.
 set macro_clock_advance {RM_IHPSG13_1P_512x16_c2_bm_bist 0.70 RM_IHPSG13_1P_256x64_c2_bm_bist 0.30}
+set macro_clock_window {RM_IHPSG13_1P_512x16_c2_bm_bist {0.55 1.10} RM_IHPSG13_1P_256x64_c2_bm_bist {0.15 0.50}}
 set macro_clock_buffer sg13g2_buf_4
-set macro_clock_buffer_delay 0.15                     ;# ns at the slow corner, with its wire
 
 # REPAIR
 # Sign-off's extraction read the north outputs 0.05 to 0.10 ns later than the router's estimate, on wires of up to
 # 1.3 mm from the background updater's output multiplexer to the pins.
 set setup_margin 0.20
+
+# NORTH OUTPUT MARGIN
+# The updater's output multiplexer drives the bgo pins over up to 1.3 mm of wire, and these outputs' slack moved by
+# 0.4 ns between two layouts that differed only in the macros' clock buffers. Once the tree is built the layout
+# therefore repairs them against 0.30 ns more output delay than the constraints give. Sign-off times the constraints.
+set north_output_margin 0.30
+
+if {[info procs read_constraints_unmargined] eq "" && [info procs read_constraints] ne ""} {
+  rename read_constraints read_constraints_unmargined
+  proc read_constraints {} {
+    read_constraints_unmargined
+    if {![info exists ::clock_tree_built]} return
+    set_output_delay {*}$::outside -max [expr {3.3 + $::north_output_margin}] $::north_outputs
+  }
+}
+
+# ROUTED REPAIR
+set routed_capacitance_scales {slow 1.12 fast 0.88}
+set routed_setup_margin 0.10
+set routed_hold_margin 0.08

@@ -54,8 +54,8 @@ unset_dont_touch [get_cells [lmap inst $held { $inst getName }]]
 # EARLY MACRO CLOCKS
 # At the slow corner the neighbor SRAM's read data comes 6.60 ns after its clock and the banks' 6.1 ns, which at
 # 6.667 ns leaves its read registers -0.43 and -0.04 ns, while the macros' inputs have 2.1 and 0.7 ns to spare. Each
-# macro's clock pin therefore moves from its leaf, through a buffer of its own, to the tree net whose arrival lies its
-# advance (macro_clock_advance) ahead of the leaf's, less the buffer's own delay.
+# macro's clock pin therefore moves from its leaf to a buffer of its own, fed from the tree net above the leaf that
+# brings the pin nearest to its advance (macro_clock_advance) ahead of the leaf.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
   set leaf_latency [pin_latency $pin]
   set target [expr {$leaf_latency - [dict get $macro_clock_advance $master]}]
 
-  # the tree nets of the leaf's polarity from the macro's leaf up to the root, with each driver's arrival
+  # the tree nets of the leaf's polarity from the macro's leaf up to the root
   set net [[$inst findITerm A_CLK] getNet]
   set chain {}
   set inverted 0
@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL"} break
     set driver_inst [$driver getInst]
     if {!$inverted} {
-      lappend chain [list $net [pin_latency [get_pins [string map {\\ {}} [$driver_inst getName]]/[[$driver getMTerm] getName]]]]
+      lappend chain $net
     }
     if {[string match sg13g2_inv_* [[$driver_inst getMaster] getName]]} {
       set inverted [expr {!$inverted}]
@@ -94,22 +94,24 @@ foreach inst [$block getInsts] {
     if {$input eq "NULL" || [$input getNet] eq "NULL"} break
     set net [$input getNet]
   }
-  set source ""
-  foreach entry $chain {
-    lassign $entry net arrival
-    if {$arrival + $macro_clock_buffer_delay <= $target} {
-      set source $net
-      break
-    }
-  }
-  if {$source eq ""} {
-    error "$name: no tree net early enough for a clock at $target ns"
+  if {![llength $chain]} {
+    error "$name: no tree net above its clock pin"
   }
 
+  # each net of the chain in turn, kept where the pin's arrival comes nearest to the target
   set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pin -buffer_name macro_clock_buffer_$index \
     -net_name macro_clock_$index]
-  set buffer [$block findInst [get_full_name $buffer]]
-  set input [$buffer findITerm A]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  set best {}
+  foreach net $chain {
+    $input disconnect
+    $input connect $net
+    set latency [pin_latency $pin]
+    if {![llength $best] || abs($latency - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $latency]
+    }
+  }
+  lassign $best source latency
   $input disconnect
   $input connect $source
   puts [format "CTS %s clock from %s: %.3f ns at its leaf, %.3f ns now, target %.3f ns" $name [$source getName] \

@@ -113,6 +113,21 @@ foreach corner {slow fast} {
     }
     set reader_mean [expr {[tcl::mathop::+ {*}$reader_latencies] / [llength $reader_latencies]}]
     set offset [expr {$macro_latency - $reader_mean}]
+    set master [[$inst getMaster] getName]
+    if {[info exists macro_clock_window] && [dict exists $macro_clock_window $master]} {
+      # an advanced macro: at the slow corner its advance lies in its window, elsewhere it is no later than its
+      # registers and no further ahead than the window allows
+      lassign [dict get $macro_clock_window $master] least most
+      set low [expr {-$most}]
+      set high [expr {$corner eq "slow" ? -$least : $macro_offset_limit}]
+      puts [format "MACRO %s %s: clock %.3f ns, its %d read registers %.3f ns, offset %+.3f ns, window %+.3f to %+.3f ns" \
+        $corner [$inst getName] $macro_latency [llength $reader_latencies] $reader_mean $offset $low $high]
+      if {$offset < $low || $offset > $high} {
+        fault [format "%s: %s clocked %+.3f ns from its read registers, outside %+.3f to %+.3f ns" $corner \
+          [$inst getName] $offset $low $high]
+      }
+      continue
+    }
     puts [format "MACRO %s %s: clock %.3f ns, its %d read registers %.3f ns, offset %+.3f ns" $corner [$inst getName] \
       $macro_latency [llength $reader_latencies] $reader_mean $offset]
     if {abs($offset) > abs($worst)} {
