@@ -126,11 +126,13 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # REPAIR
+set held [hold_channel_registers]
 estimate_parasitics -placement
 repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+release_channel_registers $held
 check_placement -verbose
 
 # TIMING

@@ -28,10 +28,15 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+set held [hold_channel_registers]
 repair_timing -setup -setup_margin $routed_setup_margin
+set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+set_clock_uncertainty -hold [expr {0.05 + $routed_sram_hold_extra}] $macro_clocks
 repair_timing -hold -hold_margin $routed_hold_margin
+set_clock_uncertainty -hold 0.05 $macro_clocks
 repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 detailed_placement
+release_channel_registers $held
 check_placement -verbose
 
 # ROUTE
