@@ -24,9 +24,10 @@ export TYP_LIB_FILES
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_C_UNITS := slow 1.12 typ 1 fast 0.88
 
-.PHONY: views views-base views-eco views-compact views-compact-eco views-lp views-check views-check-lp
+.PHONY: views views-base views-eco views-compact views-compact-eco views-lp views-fast views-check views-check-lp \
+        views-check-fast
 
-views: views-base views-eco views-compact views-compact-eco views-lp
+views: views-base views-eco views-compact views-compact-eco views-lp views-fast
 
 views-base: $(FINAL).gds
 	$(call write_revision_views,sultana_mdu,$(FINAL))
@@ -43,26 +44,35 @@ views-compact-eco: $(COMPACT_ECO_FINAL).gds
 views-lp: $(LP_FINAL).gds
 	$(call write_revision_views,sultana_mdu_lp,$(LP_FINAL))
 
+# The speed grade's func views come from its own constraints.
+FAST_VIEW_SDC_FILES := $(FAST_SDC) constraints/shift.sdc
+
+views-fast: $(FAST_FINAL).gds
+	$(call write_revision_views,sultana_mdu_fast,$(FAST_FINAL),$(FAST_VIEW_SDC_FILES))
+
 # The extraction runs in OpenROAD, as sign-off's does, so that each SPEF is the one that sign-off reads. The layout
 # tool's own extraction of the same DEF came out 1.4% higher in total capacitance, and up to several percent on a net.
-# $(1) revision, $(2) final database without its extension
+# $(1) revision, $(2) final database without its extension, $(3) constraints of each mode if not the base's
 define write_revision_views
 @echo "views $(1): $(VIEWS_OUT)/$(1), logs in $(VIEWS_OUT)/$(1)/logs"
 @test $(2).gds -nt $(2).def || { echo "views $(1): $(2).gds is older than its DEF"; exit 1; }
 @rm -rf $(VIEWS_OUT)/$(1) && mkdir -p $(VIEWS_OUT)/$(1)/logs
-@sha256sum $(2).odb $(2).def $(2).gds $(VIEW_SDC_FILES) > $(VIEWS_OUT)/$(1)/source.sha256
+@sha256sum $(2).odb $(2).def $(2).gds $(or $(3),$(VIEW_SDC_FILES)) > $(VIEWS_OUT)/$(1)/source.sha256
 @cp $(2).gds $(VIEWS_OUT)/$(1)/$(DESIGN_TOP).gds
 @VIEW_STEP=parasitics VIEW_REVISION=$(1) VIEW_DIR=$(VIEWS_OUT)/$(1) VIEW_DEF=$(2).def VIEW_RULES=$(EXTRACTION_RULES) \
   VIEW_C_UNITS="$(VIEW_C_UNITS)" openroad -threads $(VIEW_THREADS) -no_splash -exit scripts/write_views.tcl \
   > $(VIEWS_OUT)/$(1)/logs/parasitics.log 2>&1 || { tail -20 $(VIEWS_OUT)/$(1)/logs/parasitics.log; exit 1; }
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-  $(call write_view,$(1),$(2),timing,timing_$(mode)_$(corner),VIEW_MODE=$(mode) VIEW_CORNER=$(corner))
+  $(call write_view,$(1),$(2),timing,timing_$(mode)_$(corner),VIEW_MODE=$(mode) VIEW_CORNER=$(corner) $(call view_sdc,$(3)))
 ))
-$(foreach mode,$(VIEW_MODES),$(call write_view,$(1),$(2),constraints,constraints_$(mode),VIEW_MODE=$(mode))
+$(foreach mode,$(VIEW_MODES),$(call write_view,$(1),$(2),constraints,constraints_$(mode),VIEW_MODE=$(mode) $(call view_sdc,$(3)))
 )
 $(call write_view,$(1),$(2),abstract,abstract)
 @cd $(VIEWS_OUT)/$(1) && ls -l $(VIEW_FILES)
 endef
+
+# The constraints of each mode for the view scripts, where a revision has its own: $(1) files in VIEW_MODES' order
+view_sdc = $(if $(1),$(join $(addsuffix =,$(addprefix VIEW_SDC_,$(VIEW_MODES))),$(1)))
 
 # $(1) revision, $(2) final database without its extension, $(3) step, $(4) log name, $(5) settings of the step
 define write_view
@@ -88,13 +98,18 @@ views-check:
 	$(call check_revision_views,sultana_mdu_compact,$(COMPACT_FINAL))
 	$(call check_revision_views,sultana_mdu_compact_eco,$(COMPACT_ECO_FINAL))
 	$(call check_revision_views,sultana_mdu_lp,$(LP_FINAL))
+	$(call check_revision_views,sultana_mdu_fast,$(FAST_FINAL),$(FAST_VIEW_SDC_FILES))
 
 views-check-lp:
 	$(call check_revision_views,sultana_mdu_lp,$(LP_FINAL))
 
-# $(1) revision, $(2) final database without its extension, $(3) mode, $(4) corner
+views-check-fast:
+	$(call check_revision_views,sultana_mdu_fast,$(FAST_FINAL),$(FAST_VIEW_SDC_FILES))
+
+# $(1) revision, $(2) final database without its extension, $(3) mode, $(4) corner, $(5) constraints of each mode if
+# not the base's
 define time_boundary
-@VIEW_STEP=block VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_DIR=$(VIEWS_OUT)/$(1) CHECK_DIR=$(VIEWS_CHECK_OUT)/$(1) \
+@VIEW_STEP=block VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_DIR=$(VIEWS_OUT)/$(1) CHECK_DIR=$(VIEWS_CHECK_OUT)/$(1) $(call view_sdc,$(5)) \
   VIEW_DEF=$(2).def openroad -threads $(VIEW_THREADS) -no_splash -exit scripts/boundary_timing.tcl \
   > $(VIEWS_CHECK_OUT)/$(1)/block_$(3)_$(4).log 2>&1 || { tail -20 $(VIEWS_CHECK_OUT)/$(1)/block_$(3)_$(4).log; exit 1; }
 @VIEW_STEP=view VIEW_MODE=$(3) VIEW_CORNER=$(4) VIEW_DIR=$(VIEWS_OUT)/$(1) CHECK_DIR=$(VIEWS_CHECK_OUT)/$(1) \
@@ -102,7 +117,7 @@ define time_boundary
   > $(VIEWS_CHECK_OUT)/$(1)/view_$(3)_$(4).log 2>&1 || { tail -20 $(VIEWS_CHECK_OUT)/$(1)/view_$(3)_$(4).log; exit 1; }
 endef
 
-# $(1) revision, $(2) final database without its extension
+# $(1) revision, $(2) final database without its extension, $(3) constraints of each mode if not the base's
 define check_revision_views
 @echo "views-check $(1): logs in $(VIEWS_CHECK_OUT)/$(1)"
 @rm -rf $(VIEWS_CHECK_OUT)/$(1) && mkdir -p $(VIEWS_CHECK_OUT)/$(1)
@@ -110,7 +125,7 @@ define check_revision_views
   || { echo "views-check: views of $(1) missing, run make views"; exit 1; }
 @sha256sum --check --quiet $(VIEWS_OUT)/$(1)/source.sha256 \
   || { echo "views-check: the views of $(1) are older than its database or constraints, run make views"; exit 1; }
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call time_boundary,$(1),$(2),$(mode),$(corner))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call time_boundary,$(1),$(2),$(mode),$(corner),$(3))
 ))
 @python3 scripts/check_views.py --label $(1) --tolerance-ps $(VIEW_TOLERANCE_PS) --fine-ps $(VIEW_FINE_PS) \
   --lef $(VIEWS_OUT)/$(1)/$(DESIGN_TOP).lef \

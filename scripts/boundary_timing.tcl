@@ -67,7 +67,7 @@ switch $::env(VIEW_STEP) {
     set spef $views/${top}_$corner.spef
     read_spef $spef
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    read_sdc [expr {[info exists ::env(VIEW_SDC_$mode)] ? $::env(VIEW_SDC_$mode) : "constraints/$mode.sdc"}]
     set_propagated_clock [all_clocks]
     read_spef $spef
     timing_checks

@@ -12,9 +12,14 @@ proc read_layout {spefs} {
   }
 }
 
+# A revision with constraints of its own names them in VIEW_SDC_MODE.
+proc mode_constraints {mode} {
+  expr {[info exists ::env(VIEW_SDC_$mode)] ? $::env(VIEW_SDC_$mode) : "constraints/$mode.sdc"}
+}
+
 proc read_mode {mode spefs} {
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [mode_constraints $mode]
   set_propagated_clock [all_clocks]
   dict for {corner file} $spefs {
     read_spef {*}[expr {[dict size $spefs] > 1 ? [list -corner $corner] : {}}] $file
