@@ -44,6 +44,13 @@ step lp-early make lp-early
 step lp-floorplan make lp-check-floorplan
 step lp-outline make lp-check-outline
 step lp-equivalence make lp-equivalence
+step copy-check make copy-check
+step fast-bench make fast-bench
+step fast-flow make fast-place
+step fast-early make fast-early
+step fast-floorplan make fast-check-floorplan
+step fast-outline make fast-check-outline
+step fast-equivalence make fast-equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -56,3 +56,34 @@ scheme = "static"
 from = ["test_mode"]
 modes = ["func", "shift"]
 reason = "low in functional use; the tester raises it while rst_n is low, before the first shift, holds it high through the whole test, captures included, and lowers it again only while rst_n is low. scan_en is no crossing: it toggles at every capture and is timed as an input at the shift clock"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/fast_core_rows.patch"
+command = "make fast-check-floorplan"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/fast/flow/3_2_detail_place.odb"]
+
+[[fault]]
+patch = "tests/faults/fast_macro_window.patch"
+command = "make fast-check-clock"
+says = "CLOCK CHECK FAIL"
+needs = ["build/fast/flow/6_1_final.odb", "build/fast/flow/6_1_final.spef"]
+
+[[fault]]
+name = "fast_scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/fast/flow/6_1_final.v"
+command = "make fast-scan-sim"
+says = "SCAN SIM FAIL"
+needs = ["build/fast/flow/6_1_final.v"]
+
+[[fault]]
+patch = "tests/faults/ready_not_reset.patch"
+command = "make fast-reset-xcheck"
+says = "RESET XCHECK FAIL"
+needs = ["build/fast/1_synth.v"]
+
+[[fault]]
+patch = "tests/faults/base_unit_changed.patch"
+command = "make copy-check"
+says = "COPY CHECK FAIL"
