@@ -915,3 +915,298 @@ Back-pressure
 A stall never loads a gated register in the base either: a stalled stream keeps its input register, since ``ready`` is
 low, and a stalled ``dec`` keeps the output record, since the base's enable is then low. The skid record loads only
 while ``dec_ready`` is low and a record is due, as in the base.
+
+Speed grade
+-----------
+
+Requirements
+~~~~~~~~~~~~
+
+``sultana_mdu_fast`` is the block's grade for an encoder whose core clock runs at 150 MHz. It has the base's function,
+outline, pins and pin order, macro placement, power grid, modes and port budgets, with ``clk`` at 6.667 ns in mode
+``func``. The port budgets stay in ns, since the neighbors' paths and the wire to motion search don't shorten with the
+clock. The reset and test ports keep 30% of the period (2.001 ns). Mode ``shift`` stays at 33.333 ns, and the latency
+bound stays at 100 cycles of the faster clock. The earlier layouts keep their digests, so the grade has its own
+synthesis, flow settings, constraints file and build folder, and a unit that changes would stand in ``rtl/fast/``.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+The base signs off at 8.333 ns with 1.153 ns to spare. Under the grade's constraints its final layout misses setup
+at 581 of 15,507 register ends and at 103 of 182 output ends, by -98.6 ns and -18.7 ns in all (run 70, ``make
+speed-analysis``). Hold keeps +0.032 ns. The table gives sign-off's slack by path class on the final layout, and for
+comparison the project's own endpoint table of the placed database under ideal clocks with estimated wires. A path
+belongs to the first class whose start and end it matches, so the port classes come before the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Ends
+     - Worst, placed
+     - Worst, final
+     - Failing, final
+     - TNS, final
+   * - difference array
+     - 1,843
+     - -0.303 ns
+     - -0.513 ns
+     - 7
+     - -2.33 ns
+   * - background update
+     - 2,347
+     - -0.384 ns
+     - -0.505 ns
+     - 113
+     - -11.20 ns
+   * - neighbor SRAM read
+     - 16
+     - -0.508 ns
+     - -0.498 ns
+     - 16
+     - -7.79 ns
+   * - ``dec_ready`` into the records
+     - 81
+     - -0.183 ns
+     - -0.454 ns
+     - 32
+     - -3.24 ns
+   * - north outputs (``bgo``, readies)
+     - 132
+     - -0.949 ns
+     - -0.411 ns
+     - 103
+     - -18.74 ns
+   * - command port into the context slots
+     - 407
+     - -0.911 ns
+     - -0.373 ns
+     - 361
+     - -69.61 ns
+   * - quadtree walk
+     - 3,034
+     - -0.664 ns
+     - -0.275 ns
+     - 3
+     - -0.60 ns
+   * - bank reads
+     - 384
+     - -0.236 ns
+     - -0.265 ns
+     - 39
+     - -3.00 ns
+   * - classifier
+     - 3,601
+     - -0.470 ns
+     - -0.145 ns
+     - 9
+     - -0.74 ns
+   * - north inputs
+     - 440
+     - -0.136 ns
+     - -0.051 ns
+     - 1
+     - -0.05 ns
+   * - reset recovery
+     - 7,282
+     - -0.027 ns
+     - +0.349 ns
+     - 0
+     -
+   * - ingest
+     - 2,006
+     - +0.084 ns
+     - +0.052 ns
+     - 0
+     -
+   * - bank and neighbor SRAM inputs
+     - 928
+     - +0.296 ns
+     - +0.138 ns
+     - 0
+     -
+   * - decision outputs
+     - 41
+     - +0.958 ns
+     - +1.038 ns
+     - 0
+     -
+
+The worst path of each failing class splits as follows on the final layout at the slow corner. These figures come
+from the project's endpoint table with the flow's extraction of the base (``build/flow/6_1_final.spef``), not from
+sign-off's, so the slacks differ from the first table by up to 0.24 ns. The start is a register's clock to output, an SRAM's access time or a port's input delay with its reference
+pin's latency. The capture side is the required time less the period: the capture clock's latency, less uncertainty
+and setup, or less the output delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Launch clock
+     - Start
+     - Cells
+     - Wires
+     - Capture side
+   * - difference array
+     - 1.392
+     - 0.732
+     - 5.399
+     - 0.049
+     - +0.636
+   * - background update
+     - 1.313
+     - 0.372
+     - 5.930
+     - 0.032
+     - +0.660
+   * - neighbor SRAM read
+     - 1.313
+     - 6.606
+     - 0
+     - 0
+     - +0.753
+   * - ``dec_ready``
+     - 0
+     - 5.892
+     - 1.809
+     - 0.005
+     - +0.628
+   * - north outputs
+     - 1.363
+     - 0.383
+     - 2.985
+     - 0.003
+     - -2.276
+   * - command port
+     - 0
+     - 5.580
+     - 1.997
+     - 0.017
+     - +0.630
+   * - bank reads
+     - 1.254
+     - 5.453
+     - 0.665
+     - 0.015
+     - +0.534
+
+All times are in ns. Three things follow from them.
+
+- The logic classes miss by 0.15 to 0.51 ns on 5.4 to 6.1 ns of cells, under a tenth. The base's synthesis and its
+  repairs after placement, the tree and global routing all stopped once 8.333 ns was met, so these paths were never
+  sized for 6.667 ns. Synthesis at the grade's clock gives the same netlist within 74 cells (30,048 against 29,974
+  by sign-off's count), because its estimate already met the tighter clock but for the SRAM read, so the gain must
+  come from sizing and buffering in the layout.
+- The neighbor SRAM's read takes 6.61 ns from its clock pin at the slow corner with the 5% derate, and the banks'
+  5.45 ns, with no cell on the path (a bank's pair select adds 0.67 ns of cells and wire). With the read register's
+  0.32 ns setup and 0.25 ns of uncertainty, the neighbor SRAM needs 7.18 ns from its clock to its register's clock.
+  No synthesis or sizing can shorten that, and the neighbor SRAM is the smallest one of the kit's that holds the
+  neighbor classes.
+- The port budgets count from the mean clock arrival at the registers, so a port register at the mean arrival sees
+  its clock's insertion delay cancel. The 6.667 - 4.5 - 0.25 = 1.917 ns at a ``dec`` output is therefore what clock to
+  output, logic and wire may take from a register at the mean, and only a port register's offset from the mean (at
+  most 0.078 ns in the base, ``make port-clock``) comes on top. The base's worst ``dec`` output has +1.04 ns at
+  6.667 ns. The port classes that fail do so on logic: 2.0 ns of cells from ``cmd_valid`` to ``cmd_ready``, 1.8 ns from
+  ``dec_ready`` to the record registers and 3.0 ns through the background updater's output multiplexer, whose wire
+  runs up to 1.3 mm to the north pins.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Fix
+     - Cost
+     - Expected gain
+   * - difference array, background update, classifier, quadtree walk, command port, ``dec_ready``, north inputs
+       and outputs
+     - synthesis, and repair after placement, after the tree and after global routing, at 6.667 ns
+     - no cycle; repair buffers and larger cells, about 3% of cell area; power rises with the clock
+     - 0.15 to 0.51 ns, a tenth of the cells' delay
+   * - neighbor SRAM read
+     - its clock pin moved up the tree, 0.70 ns ahead of its read registers
+     - no cycle; one buffer
+     - 0.70 ns, leaving about 0.2 ns
+   * - bank reads
+     - each bank's clock pin moved up the tree, 0.30 ns ahead of its read registers
+     - no cycle; twelve buffers
+     - 0.30 ns
+   * - north outputs
+     - setup repaired to 0.20 ns rather than 0.05 ns, and after the tree against 0.30 ns more output delay than the
+       constraints give, since sign-off's extraction reads these long wires later than the router's estimate and
+       their slack moved by 0.4 ns between layouts that differed only in the macros' clock buffers
+     - repair buffers
+     - 0.05 to 0.40 ns
+   * - every class
+     - a repair stage on the routed wires, extracted and scaled by 1.12 at the slow corner and 0.88 at the fast one as
+       sign-off scales them: setup to 0.10 ns, hold to 0.08 ns, the SRAMs' inputs to 0.15 ns
+     - a few dozen resized cells and about 130 hold buffers
+     - the 0.05 to 0.1 ns by which the estimates before routing read some paths early
+   * - reset recovery
+     - none
+     -
+     -
+
+Moving a macro's clock up the tree is useful skew on a path with no logic, and it is proved by sign-off's timing at
+both corners, not assumed. It takes the advance from the macro's inputs. At 6.667 ns the neighbor SRAM's inputs keep
+1.57 ns in the base's layout and the banks' address and enables 0.14 ns, which the repair at the grade's clock
+raises (0.71 ns in run 71), so the banks get the smaller advance. Hold at the macros' inputs gains the advance where
+their launch registers are on the free clock, but the banks' write data comes from registers on early gated branches
+and gained only 0.02 ns (+0.053 ns at the fast corner), so the routed repair holds the SRAMs' inputs to 0.15 ns. Hold
+from ``A_DOUT`` to the read registers loses the advance at the fast corner, where the base has 2.1 ns at the neighbor
+SRAM and 1.80 to 1.85 ns at the banks.
+
+The flow builds the tree as in the base, then gives each macro's clock pin a buffer of its own, fed from the tree net
+above the pin's leaf that brings the pin nearest to its advance. The tree's levels come in steps of 0.1 to 0.3 ns, so
+the advance is held to a window rather than a value. At the slow corner the clock check holds the neighbor SRAM's
+advance between 0.65 and 1.10 ns and each bank's between 0.15 and 0.50 ns. The neighbor SRAM's floor is its read's
+0.50 ns, the 0.09 ns that the derate takes on the clock paths that it doesn't share with its registers, and a margin.
+At the fast corner, where every clock delay is about half the slow one, a macro may be no later than its registers
+and no further ahead than its window's top.
+
+Note that neither the SRAMs' Liberty nor their datasheet gives a minimum cycle time, only a minimum clock pulse
+width, and at 6.667 ns the neighbor SRAM is cycled only 0.36 ns above its datasheet's worst-case access time of
+6.31 ns. With the advance, its read register samples ``A_DOUT`` about 1 ns after the macro's next clock edge, which
+relies on the read data holding until the next access's clock to output, as the Liberty's arc and the datasheet's
+timing diagram give. No check here covers either limit beyond the kit's models, and the read margin rests on the
+kit's Liberty.
+
+The RTL is the base's. Each RTL change that was weighed is held back, because the layout meets the clock without it:
+
+- A read register after the neighbor SRAM's output would give its read a whole cycle, for one cycle on every CTU's
+  neighbor read, 16 flops and a changed read sequence in the neighbor store. The four reads of a CTU come back to
+  back, so the read path is no multicycle path.
+- A registered ``bgo`` output, loaded from the FIFO's next head, would take the output multiplexer off the port path
+  for 129 flops and no cycle, since it is a prefetch, but it changes the registers of the background updater, and
+  equivalence with the base unit could no longer be proved.
+- A lookahead on the quadtree recurrence, which computes both next nodes and selects one, would double the compare
+  logic. The walk must stay one node per cycle, so nothing there can be pipelined.
+- ``dec_ready`` can't be registered, because the interface gives it effect in the cycle in which it is high. It
+  already feeds only the output record and the skid record.
+
+Latency, back-pressure and reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade adds no register on any path, so the latency budget is the base's: the worst CTU takes 95 of the 100
+cycles, and each of the RTL changes above would have cost one of the five spare cycles where it lay on the record
+path. Every stream keeps the base's ready and valid behavior cycle for cycle, as do reset and the first CTU after it.
+The recovery of the reset's release into every register is timed at 6.667 ns, and the minimum reset stays at 3 cycles.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The grade adds none. Each of these would be wrong:
+
+- a multicycle path on the SRAM reads, because the neighbor store reads four words in four consecutive cycles and the
+  banks are read in consecutive cycles through a CTU's beats;
+- a multicycle path from the command port into the context slots, the class with the most negative slack in the
+  base's layout, because a command word is taken in the cycle in which ``cmd_valid`` and ``cmd_ready`` are high, and
+  the next word may follow in the next cycle;
+- two cycles for the reset's recovery, because the registers leave reset on the second edge after ``rst_n`` rises and
+  must all leave it on the same edge;
+- a false path from the reset synchronizer, which would leave the release untimed.
+
+A false path from ``rst_n`` into the synchronizer's first stage would be right, but is not needed, since that path
+meets the clock.
