@@ -68,3 +68,13 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 67,low_power.rst,6_1_final,,,,,,,,"views-lp and views-check-lp: every port within 20 ps but bgo_ready and prv_data[1] in shift, 38.4 ps at worst; VIEWS CHECK PASS"
 68,low_power.rst,6_1_final,1.010,0,0.077,0,0,713631,49.0,"make signoff in a clean clone of 831eeb4, 59 minutes: SIGNOFF PASS on base, ECO, compact and low-power revision, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; figures as recorded; four earlier layouts equal to release 1.3 by make layout-digest, the low-power layout equal to run 65's (figures of the low-power revision)"
 69,low_power.rst,6_1_final,1.010,0,0.077,0,0,713631,49.0,"make release in a second clean clone of 831eeb4, 44 minutes: SIGNOFF PASS under the release bars on base, ECO, compact and low-power revision, 31 checks each; no release run for the compact ECO revision; every own check passes"
+70,speed_grade.rst,6_1_final,-0.513,-98.57,0.032,,,,,"make speed-analysis: the base's final layout timed by sign-off under the 150 MHz grade's constraints; 581 register ends and 103 outputs miss; the base's placed database under ideal clocks for comparison"
+71,speed_grade.rst,6_1_final,-0.429,-6.52,0.073,,,,,"sultana_mdu_fast: the base's RTL synthesized at 6.667 ns (30,061 cells by synthesis's count), the base's stages; every logic class meets, the SRAM reads and one output miss"
+72,speed_grade.rst,6_1_final,-0.071,-0.07,0.067,,,,,"macro clock pins moved up the tree by a planned advance, 0.70 ns for the neighbor SRAM and 0.30 ns for the banks; bgo_data[81] misses"
+73,speed_grade.rst,6_1_final,0.241,0,0.053,0,0,788660,,"setup repaired to 0.20 ns; global route repairs antennas again after timing repair; whole sign-off run passes but the record"
+74,speed_grade.rst,6_1_final,-0.201,-0.57,0.076,,,,,"each macro clock from the tree net nearest its advance, and a window of advance in the clock check; the north outputs lose 0.47 ns"
+75,speed_grade.rst,6_1_final,-0.021,-0.02,0.061,,,,,"north outputs repaired against 0.30 ns more output delay after the tree; a quadtree path misses by 0.021 ns"
+76,speed_grade.rst,6_1_final,0.155,0,0.084,,,,,"repair stage on the routed wires at sign-off's capacitance scales"
+77,speed_grade.rst,6_1_final,0.163,0,0.088,0,0,796320,,"channel registers held through repair; neighbor SRAM window from 0.65 ns; SRAM inputs to 0.15 ns of hold on the routed wires; own checks pass; 83.30 mW at 735 cycles; views within 25 ps"
+78,speed_grade.rst,6_1_final,0.163,0,0.088,0,0,796320,,"signoff --record of sultana_mdu_fast at c6d7b7e"
+79,sram_power.rst,6_1_final,,,,,,,,"make sram-power: the SRAMs' power from the simulated pin states of all six configurations at both rates, beside sign-off's estimate"

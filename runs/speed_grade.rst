@@ -1,0 +1,223 @@
+150 MHz speed grade
+===================
+
+``sultana_mdu_fast`` is the base's RTL laid out for 6.667 ns, in the base's outline, pins, macro placement and grid.
+The plan's section Speed grade gives the analysis and the fixes. These runs took it from the base's layout, timed at
+the faster clock, to sign-off. Run 78 is the grade as released, at commit c6d7b7e.
+
+.. image:: sultana_mdu_fast_routed.png
+   :width: 600
+   :alt: routed layout of sultana_mdu_fast
+
+Run 70: the base at 6.667 ns
+----------------------------
+
+``make speed-analysis`` times the base's final layout by sign-off, through a copy of the grade's configuration that
+names the base's files, and the base's placed and final databases with the project's endpoint table. At 6.667 ns the
+final layout misses setup at 581 register ends and 103 outputs, -0.513 ns at worst, and keeps hold at +0.032 ns. In
+``shift`` nothing changes, since the mode keeps 33.333 ns. The class table is in the plan.
+
+Runs 71 to 77: the grade's layouts
+----------------------------------
+
+Each run changed one thing, and each was judged by sign-off's slack check on its final layout. Worst setup slack by
+class at the slow corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Base (70)
+     - 71
+     - 72
+     - 73
+     - 74
+     - 75
+     - 76
+     - 77
+   * - difference array
+     - -0.513
+     - +0.158
+     - +0.097
+     - +0.340
+     - +0.301
+     - +0.213
+     - +0.213
+     - +0.203
+   * - background update
+     - -0.505
+     - +0.199
+     - +0.183
+     - +0.710
+     - +0.473
+     - +0.360
+     - +0.360
+     - +0.610
+   * - neighbor SRAM read
+     - -0.498
+     - -0.429
+     - +0.457
+     - +0.478
+     - +0.458
+     - +0.462
+     - +0.462
+     - +0.455
+   * - ``dec_ready`` into the records
+     - -0.454
+     - +0.017
+     - +0.258
+     - +0.354
+     - +0.421
+     - +0.439
+     - +0.439
+     - +0.394
+   * - north outputs
+     - -0.411
+     - -0.029
+     - -0.071
+     - +0.266
+     - -0.201
+     - +0.123
+     - +0.309
+     - +0.302
+   * - command port
+     - -0.373
+     - +0.106
+     - +0.222
+     - +0.241
+     - +0.370
+     - +0.390
+     - +0.390
+     - +0.314
+   * - quadtree walk
+     - -0.275
+     - +0.369
+     - +0.020
+     - +0.617
+     - +0.236
+     - -0.021
+     - +0.155
+     - +0.163
+   * - bank reads
+     - -0.265
+     - -0.041
+     - +0.189
+     - +0.361
+     - +0.282
+     - +0.244
+     - +0.244
+     - +0.172
+   * - classifier
+     - -0.145
+     - +0.466
+     - +0.430
+     - +0.703
+     - +0.617
+     - +0.637
+     - +0.637
+     - +0.457
+   * - north inputs
+     - -0.051
+     - +0.113
+     - +0.326
+     - +0.543
+     - +0.539
+     - +0.417
+     - +0.417
+     - +0.607
+   * - reset recovery
+     - +0.349
+     - +0.952
+     - +0.691
+     - +1.206
+     - +0.808
+     - +0.871
+     - +0.871
+     - +0.626
+
+- Run 71 synthesized the base's RTL at 6.667 ns and ran the base's stages with the grade's constraints. Synthesis
+  gave 74 cells more than the base's, so the gain came from repair at the faster clock. Every logic class met, and
+  only the SRAM reads and one output missed: -0.429 ns over 16 ends.
+- Run 72 moved each macro's clock pin up the tree, to the first net above its leaf whose arrival lay the planned
+  advance ahead (0.70 ns for the neighbor SRAM, 0.30 ns for the banks) with 0.15 ns left for its buffer. The SRAM
+  reads met (+0.457 and +0.189 ns), and ``bgo_data[81]`` was left at -0.071 ns. Its path runs from the updater's
+  send state through the output multiplexer and 1.3 mm of wire, an ``or2_1`` driving 128 fF in 0.69 ns.
+- Run 73 repaired setup to 0.20 ns instead of 0.05 ns. Its global route first stopped on one net over the antenna
+  ratio, which the timing repair had made after the antenna repair. The stage now repairs antennas again when the
+  check finds a net, which the earlier layouts never do, so they rebuild to their digests. Setup +0.241 ns, hold
+  +0.053 ns, and every check of a whole sign-off run passed but the record.
+- Run 74 took, for each macro, the tree net that brings its pin nearest the advance rather than the first net early
+  enough, and the clock check was given a window of advance for each macro. The tree moved with the buffers, and the
+  north outputs lost 0.47 ns: -0.201 ns over 9 ends. This is the change that did not gain. It was kept, because run
+  73's banks had up to 0.59 ns of advance, over the window's 0.50 ns, and the next two runs restored the margin.
+- Run 75 repaired the north outputs, once the tree was built, against 0.30 ns more output delay than the constraints
+  give. They met at +0.123 ns, and a quadtree path missed by 0.021 ns: a ``nand4_1`` driving 61 fF with a 1.13 ns
+  slew, which the estimates before routing had read as fast enough.
+- Run 76 added a repair stage on the routed wires, extracted and scaled by 1.12 and 0.88 as sign-off scales them,
+  which resized 32 cells and added 49 hold buffers: setup +0.155 ns, hold +0.084 ns.
+- Run 77 held the channels' select and read registers in place through repair and legalization, since the repair
+  after the tree had moved one read register off a sagging rail and out of its channel (``make fast-check-layout``
+  failed on it), raised the neighbor SRAM's window floor to 0.65 ns and repaired the SRAMs' inputs to 0.15 ns of hold
+  on the routed wires (127 hold buffers): setup +0.163 ns, hold +0.088 ns. Its own checks, paced power, views and
+  view check ran on this layout.
+
+A run with the tree built without regard to the data paths gave 1,411 clock buffers against 2,298, which would save
+most of the grade's extra clock power, but missed by 0.14 ns after the routed repair and was not taken.
+
+Run 78: sign-off
+----------------
+
+``signoff run signoff/sultana_mdu_fast.toml --record`` on run 77's layout:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  faults       5 of 5 items passed
+   figures: ... cell_area_um2=7.9632e+05 power_mw=175.48 period_ns=6.667 setup_slack_ns=0.16284 hold_slack_ns=0.088065
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Grade
+   * - setup, slow corner
+     - +1.153 ns at 8.333 ns
+     - +0.163 ns at 6.667 ns
+   * - hold, fast corner
+     - +0.032 ns
+     - +0.088 ns
+   * - synthesized cells
+     - 29,974
+     - 30,048
+   * - cell area
+     - 765,626 um2
+     - 796,320 um2
+   * - clock buffers
+     - 1,616
+     - 2,298
+   * - power, CTUs back to back
+     - 131.0 mW
+     - 175.5 mW
+   * - power at the application's rate
+     - 65.6 mW (588 cycles)
+     - 83.3 mW (735 cycles, run 77)
+   * - static drop, back to back
+     - 0.11%
+     - 0.18%
+   * - latency, worst CTU
+     - 95 cycles
+     - 95 cycles
+   * - mutants caught
+     - 28 of 30
+     - 28 of 30
+
+The two surviving mutants are the base's (the bank clock inverted at its pin, which ``make fast-sram-read-check``
+catches, and the neighbor store's above-left flag while words 0 to 2 of a read return, which no input can show).
+
+Not checked: the SRAMs' cycle time, which neither their Liberty nor their datasheet gives, and the read data's hold
+past the next clock edge at an advanced macro beyond the Liberty's arc. Paced power and views come from run 77, on
+the same layout.
