@@ -14,7 +14,10 @@ with spares and of its metal-only change. Cases 57 to 61 come from a review of b
 inserted entries and the test parts of the integration notes, given the requirements and the scan protocol, and case
 62 from tracing the compact's static drop. Cases 63 to 70 come from a review of the plan's section Power recovery for
 the low-power revision, given the requirements, the interface specification, the test protocol and that revision's
-RTL, and cases 71 to 79 from its bench, mutant, power and layout runs.
+RTL, and cases 71 to 79 from its bench, mutant, power and layout runs. Cases 80 to 88 come from a review of the
+plan's section Speed grade for the 150 MHz grade, given the requirements, the interface specification, the test
+protocol, the grade's constraints and flow settings and an early sign-off run of its layout, and cases 89 to 94 from
+the grade's layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +552,92 @@ RTL, and cases 71 to 79 from its bench, mutant, power and layout runs.
      - minor
      - The routed hold repair repairs slew and capacitance on the same extraction.
      - sign-off's electrical check, run 65
+   * - 80
+     - The clock check's window let the neighbor SRAM's advance fall to 0.55 ns, but its read needs 0.50 ns plus about
+       0.09 ns that the derate takes on the clock paths it doesn't share with its read registers, so a layout at the
+       window's floor would miss setup by about 0.02 ns.
+     - minor
+     - The window starts at 0.65 ns. The layout gives the neighbor SRAM about 0.97 ns.
+     - ``make fast-check-clock`` and sign-off's slack, runs 77 and 78
+   * - 81
+     - The plan's figures came from one whole sign-off run of a layout that the committed flow no longer built, whose
+       banks were clocked up to 0.59 ns ahead, outside the window, and two later layouts failed setup.
+     - minor
+     - The plan, the run record and the README quote the recorded sign-off of the layout that the flow builds.
+     - run 78
+   * - 82
+     - The plan said that the clock check holds each macro within 0.15 ns of its advance, which at the fast corner,
+       where the advance is about half, would fail every correct layout.
+     - minor
+     - The plan describes the windows: the advance lies in its window at the slow corner, and elsewhere a macro is no
+       later than its registers and no further ahead than the window allows.
+     - ``make fast-check-clock``, and the planted window fault of the grade's configuration
+   * - 83
+     - The SRAMs' Liberty and datasheet give no cycle time, the neighbor SRAM runs 0.36 ns above its datasheet's
+       worst-case access time, and an advanced macro relies on its read data holding past the next clock edge.
+     - minor
+     - Stated in the plan and the README as limits that no model here checks.
+     - not covered
+   * - 84
+     - Hold at the banks' write data kept +0.053 ns at the fast corner in both modes, a third of the flow's margin,
+       because their launch registers sit on early gated branches and gained little from the advance.
+     - minor
+     - The routed repair holds the SRAMs' inputs to 0.15 ns through hold uncertainty at their clock pins: +0.153 ns.
+     - sign-off's hold, run 78
+   * - 85
+     - Wrong or mixed figures: the repair's cost in cell area, the banks' hold from ``A_DOUT``, the base's cell count,
+       two tables from different extractions without saying so, and the ingest class left out.
+     - minor
+     - Corrected, with the source of each table named.
+     - the plan's section Speed grade
+   * - 86
+     - The north outputs' extra repair margin and their sensitivity to the clock buffers were not in the plan.
+     - minor
+     - Added to the fixes, with a registered ``bgo`` output as the fallback in RTL.
+     - runs 74 to 78
+   * - 87
+     - The section on exceptions left out the most tempting ones: the command port into the context slots and a
+       two-cycle reset recovery.
+     - minor
+     - Each is named with the reason that it would be wrong. No exception was added.
+     - sign-off's exceptions and constrained checks, run 78
+   * - 88
+     - The interface specification gave only 120 MHz, and the integration notes the reset and test budget of 2.5 ns,
+       where the grade has 2.001 ns.
+     - minor
+     - The interface names the grade's clock, and the integration notes have a section for the grade.
+     - the integration notes, section 150 MHz speed grade
+   * - 89
+     - Global routing stopped on one net over the antenna ratio, made by the timing repair after the antenna repair.
+     - minor
+     - The stage repairs antennas again when the check finds a net. The earlier layouts find none and keep their
+       digests.
+     - run 73, ``make layout-digest``
+   * - 90
+     - Taking each macro's tree net nearest its advance moved the tree, and the north outputs lost 0.47 ns.
+     - minor
+     - The north outputs are repaired against 0.30 ns more output delay after the tree.
+     - runs 74 and 75
+   * - 91
+     - A quadtree path met in the flow and missed by 0.021 ns at sign-off, on a ``nand4_1`` driving 61 fF with a
+       1.13 ns slew that the estimates before routing had read as fast enough.
+     - minor
+     - A repair stage on the routed wires at sign-off's capacitance scales.
+     - runs 75 and 76
+   * - 92
+     - The repair after the tree moved one read register off a sagging rail and out of its channel.
+     - minor
+     - The channels' select and read registers are held in place through repair and legalization.
+     - ``make fast-check-layout``, run 77
+   * - 93
+     - The grade's clock tree has 2,298 buffers against the base's 1,616, about 13 mW more at 735 cycles, because the
+       tree builder split the leaves to meet the clock.
+     - minor
+     - None. A tree built without regard to the data paths had 1,411 buffers but missed by 0.14 ns.
+     - run 77
+   * - 94
+     - The grade's flow repeats the base's clock tree stage with the macro clock section added, and the speed grade's
+       make include repeats the low-power revision's.
+     - minor
+     - None; listed in the README with the other repeated code.
+     - not covered

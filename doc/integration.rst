@@ -634,6 +634,116 @@ after the clock edge at the pin, and inputs must be held longer after it.
 The views of both modes at three corners are written from the revision's final layout, and every port of them is
 within 20 ps of the block but ``bgo_ready`` and ``prv_data[1]`` in ``shift``, 38 ps at worst (run 67).
 
+150 MHz speed grade
+-------------------
+
+The speed grade (``sultana_mdu_fast``) runs ``clk`` at 150 MHz (6.667 ns) in ``func``, with the base's RTL, ports and
+their behaviour, outline, pins and pin positions, supply pins, macro placement, grid and scan chains (eight, of 910 or
+911 flops). Its cell is still called ``sultana_mdu``. It has its own synthesis, clock tree, placement and routing, and
+carries neither ECO. The port budgets are the base's in ns, so a port keeps as much of the chip's side of each path as
+in the base. The reset and test ports keep 30% of the period, 2.001 ns. Mode ``shift`` is the base's, at 30 MHz.
+The latency bound stays at 100 cycles, and the worst CTU takes 95, as in the base, which at 150 MHz is 633 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 120 MHz
+     - Speed grade, 150 MHz
+   * - worst setup slack, slow corner
+     - +1.153 ns
+     - +0.163 ns (run 78)
+   * - worst hold slack, fast corner
+     - +0.032 ns
+     - +0.088 ns (run 78)
+   * - power, CTUs back to back (258 cycles)
+     - 131.0 mW
+     - 175.5 mW (run 78)
+   * - power at the application's CTU rate (588 cycles at 120 MHz, 735 at 150 MHz)
+     - 65.6 mW
+     - 83.3 mW (run 77)
+   * - static drop at the back-to-back power, with ideal supplies at the pins
+     - 0.11% on VSS, 0.09% on VDD
+     - 0.18% on VSS, 0.16% on VDD (run 78)
+   * - register clock insertion delay at the slow corner, mean
+     - 1.297 ns
+     - 1.332 ns (run 77, the flow's extraction)
+   * - register clock insertion delay at the fast corner, mean
+     - 0.577 ns
+     - 0.594 ns
+   * - port registers' farthest offset from the mean arrival, slow corner
+     - 0.078 ns
+     - 0.069 ns
+
+Worst slack at each port group, setup at the slow corner and hold at the fast one, from sign-off's timing of each
+final layout (run 78 for the grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Base setup
+     - Base hold
+     - Grade setup
+     - Grade hold
+   * - ``cur``, ``prv``, ``bgi`` inputs and ``bgo_ready``
+     - +1.615 ns
+     - +0.113 ns
+     - +0.607 ns
+     - +0.099 ns
+   * - ``bgo`` outputs and the input readies
+     - +1.255 ns
+     - +0.291 ns
+     - +0.302 ns
+     - +0.305 ns
+   * - ``cmd_data``, ``cmd_valid``
+     - +1.293 ns
+     - +0.154 ns
+     - +0.314 ns
+     - +0.088 ns
+   * - ``cmd_ready``
+     - +2.907 ns
+     - +0.274 ns
+     - +0.975 ns
+     - +0.395 ns
+   * - ``dec_ready``
+     - +1.212 ns
+     - +0.124 ns
+     - +0.394 ns
+     - +0.177 ns
+   * - ``dec_data``, ``dec_valid``
+     - +2.704 ns
+     - +0.203 ns
+     - +0.606 ns
+     - +0.296 ns
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+     - +4.288 ns
+     - +0.154 ns
+     - +2.638 ns
+     - +0.097 ns
+   * - ``scan_out``
+     - +4.289 ns
+     - +0.212 ns
+     - +3.055 ns
+     - +0.346 ns
+
+What differs at the boundary:
+
+- The clock period, and with it the reset and test ports' budget of 2.001 ns against the base's 2.5 ns. The grade's
+  functional constraints are ``constraints/fast_func.sdc``, and its views are written from them.
+- The registers' clock arrives 0.035 ns later at the slow corner and 0.017 ns later at the fast corner than in the
+  base. The port registers stand within 0.069 ns of the mean arrival in every group (``make fast-port-clock``), so
+  the views differ from the base's by a few tens of ps in each arc, and the chip must take the grade's views.
+- The thirteen SRAMs are clocked ahead of their read registers inside the block: the neighbor SRAM by about 0.97 ns and
+  the banks by 0.27 to 0.47 ns at the slow corner. Nothing of this reaches a port.
+- Power at the same CTU rate rises by about a quarter, because the clock tree of the grade has 2,298 buffers against
+  the base's 1,616 (the tree builder split the leaves to meet the clock) and every flop's clock runs faster. The
+  current at 1.2 V and CTUs back to back is about 146 mA, against the base's 110 mA.
+
+The views of both modes at three corners are written from the grade's final layout, and every port of them is within
+25 ps of the block, and within 20 ps but for nine input ports at the slow corner in ``func`` (run 77, ``make
+views-fast views-check-fast``).
+
 Estimates and what was not checked
 ----------------------------------
 

@@ -50,7 +50,7 @@ All ports are synchronous to the rising edge of ``clk`` except ``rst_n``, whose 
      - in
      - 1
      - south
-     - 120 MHz functional, 30 MHz in scan shift
+     - 120 MHz functional (150 MHz in the speed grade), 30 MHz in scan shift
    * - ``rst_n``
      - in
      - 1

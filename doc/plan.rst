@@ -719,8 +719,9 @@ banks at 588 cycles, by their input pins' Liberty), and the neighbor SRAM holds 
 
 Note that sign-off's SRAM figure is an estimate. It weights each of the macro's power states by the product of the
 duties of ``A_MEN``, ``A_WEN`` and ``A_REN``, as if they were independent, while a read and a write never come together.
-From the simulated states of the pins, the twelve banks would draw about 35.9 mW at 588 cycles instead of 18.25 mW
-(run 61). The accesses, and so this difference, are the same in both revisions, and the goal is set on sign-off's own
+From the simulated states of the pins, the twelve banks draw 39.2 mW at 588 cycles, 35.9 mW of clock edges by state
+and 3.4 mW of ``A_DIN``, where sign-off gives 18.15 mW for the banks, or 18.25 mW with the neighbor SRAM (run 79,
+``make sram-power``). The accesses, and so this difference, are the same in both revisions, and the goal is set on sign-off's own
 figure.
 
 Gated groups
