@@ -12,7 +12,7 @@ import sys
 # group whose 'when' holds:
 #   read      A_MEN & !A_WEN & A_REN
 #   write     A_MEN & A_WEN & !A_REN
-#   both      A_MEN & A_WEN & A_REN, which the design never issues
+#   both      A_MEN & A_WEN & A_REN, which the design never drives
 #   idle      A_MEN & !A_WEN & !A_REN
 #   disabled  the four groups with !A_MEN, each at its own energy, which is not zero with A_WEN or A_REN high
 # Every other input bit takes its rise_power or fall_power at each change, from the group whose 'when' (A_MEN or
