@@ -27,7 +27,12 @@ set spare_root [insert_buffer -buffer_cell $clock_root_cell -load_pins [get_pins
 set spare_root [$block findInst [get_full_name $spare_root]]
 set spare_net [[$spare_root findITerm X] getNet]
 puts "CTS [llength $spare_pins] sinks on the subtree with spare leaf inputs"
-clock_tree_synthesis -clk_nets [$spare_net getName] -sink_clustering_size $spare_leaf_sinks -max_skew $clock_max_skew
+# The subtree is built while the rest of the clock is still ideal, and at 6.667 ns the tree builder then split its
+# leaves after paths that the main tree changes again: 1,175 buffers where the base has 816, and 1,123 in the main tree
+# after it. Built without regard to the data paths, the subtree takes 750 and the main tree 687, and setup and hold
+# come out better.
+clock_tree_synthesis -clk_nets [$spare_net getName] -sink_clustering_size $spare_leaf_sinks -max_skew $clock_max_skew \
+  -no_timing
 
 set held [list $spare_root]
 set nets [list $spare_net]
@@ -48,7 +53,10 @@ while {[llength $nets]} {
 set_dont_touch [get_cells [lmap inst $held { $inst getName }]]
 
 # CLOCK TREE
-clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew $clock_max_skew
+# Balanced to the subtree built without timing, the main tree at the base's bound of 0.15 ns left one channel's read
+# registers 0.36 ns after the earliest registers, over the clock check's 0.30 ns. A bound of 0.10 ns keeps the spread
+# within it; 0.07 and 0.05 ns gave a tree of 1,001 buffers and a spread of 0.41 ns.
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -max_skew 0.10
 unset_dont_touch [get_cells [lmap inst $held { $inst getName }]]
 
 # EARLY MACRO CLOCKS
