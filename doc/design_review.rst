@@ -16,7 +16,7 @@ inserted entries and the test parts of the integration notes, given the requirem
 the low-power revision, given the requirements, the interface specification, the test protocol and that revision's
 RTL, and cases 71 to 79 from its bench, mutant, power and layout runs. Cases 80 to 88 come from a review of the
 plan's section Speed grade for the 150 MHz grade, given the requirements, the interface specification, the test
-protocol, the grade's constraints and flow settings and an early sign-off run of its layout, and cases 89 to 94 from
+protocol, the grade's constraints and flow settings and an early sign-off run of its layout, and cases 89 to 95 from
 the grade's layout runs.
 
 .. list-table::
@@ -630,11 +630,19 @@ the grade's layout runs.
      - The channels' select and read registers are held in place through repair and legalization.
      - ``make fast-check-layout``, run 77
    * - 93
-     - The grade's clock tree has 2,298 buffers against the base's 1,616, about 13 mW more at 735 cycles, because the
-       tree builder split the leaves to meet the clock.
+     - The grade's clock tree had 2,298 buffers against the base's 1,616 and drew 25.2 mW at 735 cycles against the
+       base's 11.6 mW at 588, because the tree builder split the spare-leaf subtree's leaves while the rest of the clock
+       was still ideal.
      - minor
-     - None. A tree built without regard to the data paths had 1,411 buffers but missed by 0.14 ns.
-     - run 77
+     - The subtree is built without regard to the data paths: 1,405 buffers, 72.2 mW at 735 cycles against 83.3 mW.
+     - runs 80 and 81
+   * - 95
+     - With the subtree built without timing, one channel's read registers came 0.36 ns after the earliest registers,
+       over the clock check's 0.30 ns, and one bank stood 0.558 ns ahead of its read registers.
+     - minor
+     - The main tree is bounded at 0.10 ns of skew: a spread of 0.298 ns, 2 ps inside the limit. Tighter bounds gave
+       0.41 ns.
+     - ``make fast-check-clock``, runs 80 and 81
    * - 94
      - The grade's flow repeats the base's clock tree stage with the macro clock section added, and the speed grade's
        make include repeats the low-power revision's.

@@ -652,31 +652,31 @@ The latency bound stays at 100 cycles, and the worst CTU takes 95, as in the bas
      - Speed grade, 150 MHz
    * - worst setup slack, slow corner
      - +1.153 ns
-     - +0.163 ns (run 78)
+     - +0.153 ns (run 82)
    * - worst hold slack, fast corner
      - +0.032 ns
-     - +0.088 ns (run 78)
+     - +0.124 ns (run 82)
    * - power, CTUs back to back (258 cycles)
      - 131.0 mW
-     - 175.5 mW (run 78)
+     - 164.9 mW (run 82)
    * - power at the application's CTU rate (588 cycles at 120 MHz, 735 at 150 MHz)
      - 65.6 mW
-     - 83.3 mW (run 77)
+     - 72.2 mW (run 81)
    * - static drop at the back-to-back power, with ideal supplies at the pins
      - 0.11% on VSS, 0.09% on VDD
-     - 0.18% on VSS, 0.16% on VDD (run 78)
+     - 0.11% on VSS, 0.12% on VDD (run 82)
    * - register clock insertion delay at the slow corner, mean
      - 1.297 ns
-     - 1.332 ns (run 77, the flow's extraction)
+     - 1.607 ns (run 81, the flow's extraction)
    * - register clock insertion delay at the fast corner, mean
      - 0.577 ns
-     - 0.594 ns
+     - 0.700 ns
    * - port registers' farthest offset from the mean arrival, slow corner
      - 0.078 ns
-     - 0.069 ns
+     - 0.083 ns
 
 Worst slack at each port group, setup at the slow corner and hold at the fast one, from sign-off's timing of each
-final layout (run 78 for the grade):
+final layout (run 82 for the grade):
 
 .. list-table::
    :header-rows: 1
@@ -689,60 +689,60 @@ final layout (run 78 for the grade):
    * - ``cur``, ``prv``, ``bgi`` inputs and ``bgo_ready``
      - +1.615 ns
      - +0.113 ns
-     - +0.607 ns
-     - +0.099 ns
+     - +0.496 ns
+     - +0.138 ns
    * - ``bgo`` outputs and the input readies
      - +1.255 ns
      - +0.291 ns
-     - +0.302 ns
-     - +0.305 ns
+     - +0.546 ns
+     - +0.266 ns
    * - ``cmd_data``, ``cmd_valid``
      - +1.293 ns
      - +0.154 ns
-     - +0.314 ns
-     - +0.088 ns
+     - +0.153 ns
+     - +0.124 ns
    * - ``cmd_ready``
      - +2.907 ns
      - +0.274 ns
-     - +0.975 ns
-     - +0.395 ns
+     - +1.199 ns
+     - +0.301 ns
    * - ``dec_ready``
      - +1.212 ns
      - +0.124 ns
-     - +0.394 ns
-     - +0.177 ns
+     - +0.272 ns
+     - +0.156 ns
    * - ``dec_data``, ``dec_valid``
      - +2.704 ns
      - +0.203 ns
-     - +0.606 ns
-     - +0.296 ns
+     - +0.733 ns
+     - +0.195 ns
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
      - +4.288 ns
      - +0.154 ns
-     - +2.638 ns
-     - +0.097 ns
+     - +2.717 ns
+     - +0.142 ns
    * - ``scan_out``
      - +4.289 ns
      - +0.212 ns
-     - +3.055 ns
-     - +0.346 ns
+     - +3.297 ns
+     - +0.200 ns
 
 What differs at the boundary:
 
 - The clock period, and with it the reset and test ports' budget of 2.001 ns against the base's 2.5 ns. The grade's
   functional constraints are ``constraints/fast_func.sdc``, and its views are written from them.
-- The registers' clock arrives 0.035 ns later at the slow corner and 0.017 ns later at the fast corner than in the
-  base. The port registers stand within 0.069 ns of the mean arrival in every group (``make fast-port-clock``), so
-  the views differ from the base's by a few tens of ps in each arc, and the chip must take the grade's views.
-- The thirteen SRAMs are clocked ahead of their read registers inside the block: the neighbor SRAM by about 0.97 ns and
-  the banks by 0.27 to 0.47 ns at the slow corner. Nothing of this reaches a port.
-- Power at the same CTU rate rises by about a quarter, because the clock tree of the grade has 2,298 buffers against
-  the base's 1,616 (the tree builder split the leaves to meet the clock) and every flop's clock runs faster. The
-  current at 1.2 V and CTUs back to back is about 146 mA, against the base's 110 mA.
+- The registers' clock arrives 0.31 ns later at the slow corner and 0.12 ns later at the fast corner than in the
+  base, since the grade's tree is deeper, with 1,405 buffers against the base's 1,616. The port budgets count from the
+  mean clock arrival, so the budgets are the base's, but every arc of the views comes later after the clock edge at
+  the pin, and a chip that balances its own tree to the block's clock pin must take the grade's views. The port
+  registers stand within 0.083 ns of the mean arrival in every group (``make fast-port-clock``).
+- The thirteen SRAMs are clocked ahead of their read registers inside the block: the neighbor SRAM by 0.71 ns and the
+  banks by 0.31 to 0.42 ns at the slow corner. Nothing of this reaches a port.
+- Power at the same CTU rate rises by a tenth, because every register is clocked 735 times a CTU where the base's is
+  clocked 588 times. The current at 1.2 V and CTUs back to back is about 137 mA, against the base's 110 mA.
 
 The views of both modes at three corners are written from the grade's final layout, and every port of them is within
-25 ps of the block, and within 20 ps but for nine input ports at the slow corner in ``func`` (run 77, ``make
-views-fast views-check-fast``).
+26 ps of the block, and within 20 ps but ``prv_data[45]`` (run 81, ``make views-fast views-check-fast``).
 
 Estimates and what was not checked
 ----------------------------------

@@ -1124,7 +1124,7 @@ Fixes
    * - difference array, background update, classifier, quadtree walk, command port, ``dec_ready``, north inputs
        and outputs
      - synthesis, and repair after placement, after the tree and after global routing, at 6.667 ns
-     - no cycle; repair buffers and larger cells, about 3% of cell area; power rises with the clock
+     - no cycle; repair buffers and larger cells, 2.4% of cell area in the end; power rises with the clock
      - 0.15 to 0.51 ns, a tenth of the cells' delay
    * - neighbor SRAM read
      - its clock pin moved up the tree, 0.70 ns ahead of its read registers
@@ -1149,6 +1149,10 @@ Fixes
      - none
      -
      -
+   * - clock power, no class
+     - the spare-leaf subtree built without regard to the data paths, and the main tree bounded at 0.10 ns of skew
+     - the registers' clock 0.31 ns later than the base's
+     - 890 fewer clock buffers and 11 mW at 735 cycles against a tree built after the data paths
 
 Moving a macro's clock up the tree is useful skew on a path with no logic, and it is proved by sign-off's timing at
 both corners, not assumed. It takes the advance from the macro's inputs. At 6.667 ns the neighbor SRAM's inputs keep

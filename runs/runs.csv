@@ -76,5 +76,8 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 75,speed_grade.rst,6_1_final,-0.021,-0.02,0.061,,,,,"north outputs repaired against 0.30 ns more output delay after the tree; a quadtree path misses by 0.021 ns"
 76,speed_grade.rst,6_1_final,0.155,0,0.084,,,,,"repair stage on the routed wires at sign-off's capacitance scales"
 77,speed_grade.rst,6_1_final,0.163,0,0.088,0,0,796320,,"channel registers held through repair; neighbor SRAM window from 0.65 ns; SRAM inputs to 0.15 ns of hold on the routed wires; own checks pass; 83.30 mW at 735 cycles; views within 25 ps"
-78,speed_grade.rst,6_1_final,0.163,0,0.088,0,0,796320,,"signoff --record of sultana_mdu_fast at c6d7b7e"
+78,speed_grade.rst,6_1_final,0.163,0,0.088,0,0,796320,,"signoff --record of sultana_mdu_fast at c6d7b7e: SIGNOFF PASS, 30 passed; 175.48 mW; superseded by run 82"
 79,sram_power.rst,6_1_final,,,,,,,,"make sram-power: the SRAMs' power from the simulated pin states of all six configurations at both rates, beside sign-off's estimate"
+80,speed_grade.rst,6_1_final,0.153,0,0.124,,,,,"clock tree variants: spare subtree or main tree without timing, no useful skew, main tree bound 0.10, 0.07 and 0.05 ns; the subtree without timing with the main tree bounded at 0.10 ns takes 1,405 buffers against 2,298"
+81,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"sultana_mdu_fast at cf3b1a5: own checks pass, clock spread 0.298 ns, neighbor SRAM 0.712 ns and banks 0.306 to 0.424 ns ahead; 72.24 mW at 735 cycles; views within 26 ps"
+82,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"signoff --record of sultana_mdu_fast at cf3b1a5: SIGNOFF PASS, 30 passed; 164.91 mW, drop 0.12%"

@@ -68,19 +68,19 @@ sultana_mdu_eco,wire_length_um,3.22919e+06
 sultana_mdu_fast,bench_ctu_cycles,258
 sultana_mdu_fast,bench_lanes,16
 sultana_mdu_fast,bench_latency_cycles,95
-sultana_mdu_fast,cell_area_um2,796322
+sultana_mdu_fast,cell_area_um2,784117
 sultana_mdu_fast,core_area_um2,3.82837e+06
 sultana_mdu_fast,ctu_cycles_over_plan,2
 sultana_mdu_fast,die_area_um2,3.91947e+06
 sultana_mdu_fast,excepted_endpoints,0
 sultana_mdu_fast,exceptions,3
-sultana_mdu_fast,hold_slack_ns,0.088065
+sultana_mdu_fast,hold_slack_ns,0.124125
 sultana_mdu_fast,period_ns,6.667
-sultana_mdu_fast,power_mw,175.484
-sultana_mdu_fast,setup_slack_ns,0.16284
+sultana_mdu_fast,power_mw,164.913
+sultana_mdu_fast,setup_slack_ns,0.153253
 sultana_mdu_fast,synth_cells,30048
 sultana_mdu_fast,timed_endpoints,53240
-sultana_mdu_fast,wire_length_um,3.33572e+06
+sultana_mdu_fast,wire_length_um,3.32073e+06
 sultana_mdu_lp,bench_ctu_cycles,258
 sultana_mdu_lp,bench_lanes,16
 sultana_mdu_lp,bench_latency_cycles,95

@@ -3,7 +3,7 @@
 
 ``sultana_mdu_fast`` is the base's RTL laid out for 6.667 ns, in the base's outline, pins, macro placement and grid.
 The plan's section Speed grade gives the analysis and the fixes. These runs took it from the base's layout, timed at
-the faster clock, to sign-off. Run 78 is the grade as released, at commit c6d7b7e.
+the faster clock, to sign-off. Run 82 is the grade as released, at commit cf3b1a5.
 
 .. image:: sultana_mdu_fast_routed.png
    :width: 600
@@ -35,6 +35,7 @@ class at the slow corner, in ns:
      - 75
      - 76
      - 77
+     - 81
    * - difference array
      - -0.513
      - +0.158
@@ -44,6 +45,7 @@ class at the slow corner, in ns:
      - +0.213
      - +0.213
      - +0.203
+     - +0.376
    * - background update
      - -0.505
      - +0.199
@@ -53,6 +55,7 @@ class at the slow corner, in ns:
      - +0.360
      - +0.360
      - +0.610
+     - +0.642
    * - neighbor SRAM read
      - -0.498
      - -0.429
@@ -62,6 +65,7 @@ class at the slow corner, in ns:
      - +0.462
      - +0.462
      - +0.455
+     - +0.204
    * - ``dec_ready`` into the records
      - -0.454
      - +0.017
@@ -71,6 +75,7 @@ class at the slow corner, in ns:
      - +0.439
      - +0.439
      - +0.394
+     - +0.272
    * - north outputs
      - -0.411
      - -0.029
@@ -80,6 +85,7 @@ class at the slow corner, in ns:
      - +0.123
      - +0.309
      - +0.302
+     - +0.546
    * - command port
      - -0.373
      - +0.106
@@ -89,6 +95,7 @@ class at the slow corner, in ns:
      - +0.390
      - +0.390
      - +0.314
+     - +0.153
    * - quadtree walk
      - -0.275
      - +0.369
@@ -98,6 +105,7 @@ class at the slow corner, in ns:
      - -0.021
      - +0.155
      - +0.163
+     - +0.719
    * - bank reads
      - -0.265
      - -0.041
@@ -107,6 +115,7 @@ class at the slow corner, in ns:
      - +0.244
      - +0.244
      - +0.172
+     - +0.325
    * - classifier
      - -0.145
      - +0.466
@@ -116,6 +125,7 @@ class at the slow corner, in ns:
      - +0.637
      - +0.637
      - +0.457
+     - +0.676
    * - north inputs
      - -0.051
      - +0.113
@@ -125,6 +135,7 @@ class at the slow corner, in ns:
      - +0.417
      - +0.417
      - +0.607
+     - +0.496
    * - reset recovery
      - +0.349
      - +0.952
@@ -134,6 +145,7 @@ class at the slow corner, in ns:
      - +0.871
      - +0.871
      - +0.626
+     - +0.385
 
 - Run 71 synthesized the base's RTL at 6.667 ns and ran the base's stages with the grade's constraints. Synthesis
   gave 74 cells more than the base's, so the gain came from repair at the faster clock. Every logic class met, and
@@ -161,13 +173,76 @@ class at the slow corner, in ns:
   on the routed wires (127 hold buffers): setup +0.163 ns, hold +0.088 ns. Its own checks, paced power, views and
   view check ran on this layout.
 
-A run with the tree built without regard to the data paths gave 1,411 clock buffers against 2,298, which would save
-most of the grade's extra clock power, but missed by 0.14 ns after the routed repair and was not taken.
+A run with the whole tree built without regard to the data paths gave 1,411 clock buffers against 2,298, but missed
+by 0.14 ns after the routed repair and was not taken.
 
-Run 78: sign-off
+Run 78 recorded sign-off on run 77's layout: SIGNOFF PASS, 30 checks, setup +0.163 ns, hold +0.088 ns, 175.48 mW.
+
+Run 80: the clock tree's buffers
+--------------------------------
+
+Run 77's tree had 2,298 buffers against the base's 1,616, and drew 25.2 mW of clock power at 735 cycles against the
+base's 11.6 mW at 588. The tree builder had split the spare subtree's leaves into clusters of two to four sinks (1,175
+buffers where the base has 816), and the main tree, balanced to it, took 1,123. The subtree is built first, while the
+rest of the clock is still ideal, so its clusters follow paths that the main tree changes again. Each variant ran to
+the final layout and sign-off's slack check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Buffers
+     - Setup
+     - Hold
+     - Clock check
+   * - both timing-driven (run 77)
+     - 2,298
+     - +0.163 ns
+     - +0.088 ns
+     - pass, spread 0.277 ns
+   * - subtree without timing
+     - 1,437
+     - +0.238 ns
+     - +0.113 ns
+     - fail: spread 0.356 ns, a bank 0.558 ns ahead
+   * - main tree without timing
+     - 2,272
+     - +0.224 ns
+     - +0.106 ns
+     - not run
+   * - subtree with no useful skew
+     - 2,298
+     - +0.163 ns
+     - +0.088 ns
+     - as run 77, the option changed nothing
+   * - subtree without timing, main tree bounded at 0.10 ns
+     - 1,405
+     - +0.153 ns
+     - +0.124 ns
+     - pass, spread 0.298 ns
+   * - subtree without timing, main tree bounded at 0.07 or 0.05 ns
+     - 1,751
+     - +0.104 ns
+     - +0.095 ns
+     - fail: spread 0.407 ns, the neighbor SRAM 0.646 ns ahead
+
+With the subtree built without timing, one channel's read registers came last, 0.36 ns after the earliest registers,
+and the bound of 0.10 ns on the main tree brought them within the clock check's 0.30 ns. That variant was taken. At
+735 cycles it draws 72.2 mW against run 77's 83.3 mW, with clock power at 14.2 mW. The registers' clock arrives
+0.28 ns later than in run 77, at 1.607 ns on average at the slow corner.
+
+Run 81: the grade as released
+-----------------------------
+
+The layout of commit cf3b1a5 equals the last variant above by its DEF. Every own check passes, the clock check with
+the neighbor SRAM 0.712 ns and the banks 0.306 to 0.424 ns ahead of their read registers, and the spread 0.298 ns.
+Paced power is 72.24 mW at 735 cycles, and every port of the views is within 26 ps of the block, within 20 ps but
+``prv_data[45]``.
+
+Run 82: sign-off
 ----------------
 
-``signoff run signoff/sultana_mdu_fast.toml --record`` on run 77's layout:
+``signoff run signoff/sultana_mdu_fast.toml --record`` on run 81's layout:
 
 .. code-block:: text
 
@@ -176,7 +251,8 @@ Run 78: sign-off
    PASS  mutants      2 of 2 items passed
    PASS  ir           2 of 2 items passed
    PASS  faults       5 of 5 items passed
-   figures: ... cell_area_um2=7.9632e+05 power_mw=175.48 period_ns=6.667 setup_slack_ns=0.16284 hold_slack_ns=0.088065
+   figures: ... cell_area_um2=7.8412e+05 power_mw=164.91 period_ns=6.667 setup_slack_ns=0.15325 hold_slack_ns=0.12412
+   SIGNOFF PASS sultana_mdu_fast: 30 passed; not applicable: frozen, rebuilt, levels, record
 
 .. list-table::
    :header-rows: 1
@@ -186,28 +262,31 @@ Run 78: sign-off
      - Grade
    * - setup, slow corner
      - +1.153 ns at 8.333 ns
-     - +0.163 ns at 6.667 ns
+     - +0.153 ns at 6.667 ns
    * - hold, fast corner
      - +0.032 ns
-     - +0.088 ns
+     - +0.124 ns
    * - synthesized cells
      - 29,974
      - 30,048
    * - cell area
      - 765,626 um2
-     - 796,320 um2
+     - 784,120 um2
    * - clock buffers
      - 1,616
-     - 2,298
+     - 1,405
+   * - register clock insertion, slow corner, mean
+     - 1.297 ns
+     - 1.607 ns (run 81)
    * - power, CTUs back to back
      - 131.0 mW
-     - 175.5 mW
+     - 164.9 mW
    * - power at the application's rate
      - 65.6 mW (588 cycles)
-     - 83.3 mW (735 cycles, run 77)
+     - 72.2 mW (735 cycles, run 81)
    * - static drop, back to back
      - 0.11%
-     - 0.18%
+     - 0.12%
    * - latency, worst CTU
      - 95 cycles
      - 95 cycles
@@ -219,5 +298,5 @@ The two surviving mutants are the base's (the bank clock inverted at its pin, wh
 catches, and the neighbor store's above-left flag while words 0 to 2 of a read return, which no input can show).
 
 Not checked: the SRAMs' cycle time, which neither their Liberty nor their datasheet gives, and the read data's hold
-past the next clock edge at an advanced macro beyond the Liberty's arc. Paced power and views come from run 77, on
-the same layout.
+past the next clock edge at an advanced macro beyond the Liberty's arc. Paced power and views come from run 81, on
+the same layout. The clock check's spread of 0.298 ns lies 2 ps inside its limit.

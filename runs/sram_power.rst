@@ -13,6 +13,7 @@ Run 79: every revision at both rates
 clock edges by the state of its enables just before the edge, and takes the rising-edge energy of that state from the
 macro's Liberty at sign-off's corner (typ_1p20V_25C), with the energy of every input bit change and the leakage. It
 sets the figure beside sign-off's own power of the macros on each revision's final layout at the same workload. The
+speed grade's sign-off figures were taken again on run 81's layout. The
 base, the ECO revision and the low-power revision give the same counts at each rate, since no change touches the SRAM
 accesses, and the compact revisions share their RTL with the base and the ECO revision. In mW:
 
@@ -51,7 +52,7 @@ accesses, and the compact revisions share their RTL with the base and the ECO re
      - 0.094
    * - speed grade, 150 MHz
      - 258
-     - 86.44
+     - 86.43
      - 106.40
      - 0.168
      - 0.161
