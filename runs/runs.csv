@@ -81,3 +81,5 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 80,speed_grade.rst,6_1_final,0.153,0,0.124,,,,,"clock tree variants: spare subtree or main tree without timing, no useful skew, main tree bound 0.10, 0.07 and 0.05 ns; the subtree without timing with the main tree bounded at 0.10 ns takes 1,405 buffers against 2,298"
 81,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"sultana_mdu_fast at cf3b1a5: own checks pass, clock spread 0.298 ns, neighbor SRAM 0.712 ns and banks 0.306 to 0.424 ns ahead; 72.24 mW at 735 cycles; views within 26 ps"
 82,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"signoff --record of sultana_mdu_fast at cf3b1a5: SIGNOFF PASS, 30 passed; 164.91 mW, drop 0.12%"
+83,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"make signoff in a clean clone of d073d61, 77 minutes: SIGNOFF PASS on base, ECO, compact, low-power revision and speed grade, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; figures as recorded; the five earlier layouts equal to release 1.4 by make layout-digest and make lp-layout-digest, the speed grade's equal to run 81's (figures of the speed grade)"
+84,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"make release in a second clean clone of d073d61, 59 minutes: SIGNOFF PASS under the release bars on base, ECO, compact, low-power revision and speed grade, 31 checks each; no release run for the compact ECO revision; every own check passes"

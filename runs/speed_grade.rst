@@ -300,3 +300,23 @@ catches, and the neighbor store's above-left flag while words 0 to 2 of a read r
 Not checked: the SRAMs' cycle time, which neither their Liberty nor their datasheet gives, and the read data's hold
 past the next clock edge at an advanced macro beyond the Liberty's arc. Paced power and views come from run 81, on
 the same layout. The clock check's spread of 0.298 ns lies 2 ps inside its limit.
+
+Runs 83 and 84: clean clones
+----------------------------
+
+``make signoff`` in a clean clone of commit d073d61 rebuilt all six configurations from the RTL to the GDS in 77
+minutes, while ``make release`` ran in a second clone. The DEF, netlist and GDS of the five earlier configurations
+equal release 1.4's (``make layout-digest``, ``make lp-layout-digest``), and the speed grade's equal run 81's.
+
+.. code-block:: text
+
+   SIGNOFF PASS sultana_mdu: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS sultana_mdu_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS sultana_mdu_compact: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF OPEN sultana_mdu_compact_eco (not signed off): 30 passed; open: slack; not applicable: rebuilt, levels, record
+   SIGNOFF PASS sultana_mdu_lp: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS sultana_mdu_fast: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Every own check passed, and the recorded figures came out as committed. ``make release`` (run 84, 59 minutes) gave
+SIGNOFF PASS with 31 checks on the base, the ECO revision, the compact, the low-power revision and the speed grade,
+and every own check passed.
