@@ -239,6 +239,50 @@ the neighbor SRAM 0.712 ns and the banks 0.306 to 0.424 ns ahead of their read r
 Paced power is 72.24 mW at 735 cycles, and every port of the views is within 26 ps of the block, within 20 ps but
 ``prv_data[45]``.
 
+Each layout was judged first at placement and at global route by the flow's own timing, and by class with ``make
+fast-classes``, which times the placed database under ideal clocks and the later ones with the built tree, on the
+flow's estimates and extraction. For run 81, worst setup slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed
+     - Global route
+     - Final
+   * - bank reads
+     - -0.831
+     - +0.307
+     - +0.383
+   * - neighbor SRAM read
+     - -0.494
+     - +0.175
+     - +0.155
+   * - command port
+     - -0.050
+     - +0.137
+     - +0.204
+   * - ``dec_ready`` into the records
+     - +0.159
+     - +0.280
+     - +0.317
+   * - north outputs
+     - +0.084
+     - +0.329
+     - +0.567
+   * - quadtree walk
+     - +0.139
+     - +0.379
+     - +0.846
+   * - every other class
+     - +0.111 or more
+     - +0.227 or more
+     - +0.387 or more
+
+At placement only the SRAM reads, which the clock stage fixes, and the command port, within 1% of the period, miss.
+The global route had an overflow of 68 tracks over 155 gcell edges before its incremental pass, all with free tracks,
+and the detailed route ended with no violation.
+
 Run 82: sign-off
 ----------------
 
