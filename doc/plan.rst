@@ -1215,3 +1215,206 @@ The grade adds none. Each of these would be wrong:
 
 A false path from ``rst_n`` into the synchronizer's first stage would be right, but is not needed, since that path
 meets the clock.
+
+Memory derivative
+-----------------
+
+Requirements
+~~~~~~~~~~~~
+
+``sultana_mdu_m512`` is the block for a recorder line that wants it at lower cost with the same function and the
+application's rate. The kit's 512x64 SRAM (784.48 x 191.34 um) holds the bits of two 256x64 banks in 19% less area, so
+six of them hold the three pictures' two CTU slots in place of the base's twelve banks. With the unchanged neighbor SRAM
+the derivative has seven macros of 0.946 mm2 in all, against the base's 1.163 mm2. Ports, pin order, clocks, modes,
+port budgets, layers, grid, IR drop limit and the latency bound are the base's. The outline is a 2:1 core at 45%
+starting utilization of its own netlist, in a die of at most 90% of the base's (3,527,500 um2).
+
+A macro has one port and takes one access a cycle, so a picture has 128 bits a cycle for both the ingest's write and
+the array's read of each beat. A beat then takes two cycles, and the array has eight lanes. The specification allows 8
+to 16 lanes and gives a CTU 4096/8 + 2 = 514 cycles, of the 588 that the application leaves at 120 MHz. The function
+is the base's exactly. Six units change and stand in ``rtl/m512/`` with their copy records: the package (``LANES`` is
+8), the top, the ingest, the picture buffer, the difference array and the background updater. The bank wrapper
+``mdu_sram_512x64`` is new. The classifier, neighbor store, quadtree engine and command decoder are the base's.
+
+Bank organization
+~~~~~~~~~~~~~~~~~
+
+Each picture has two macros at one address and one set of enables. Bank 0 holds pixels 0 to 7 of a beat (bits 63:0)
+and bank 1 pixels 8 to 15. Beat ``i`` of a CTU in slot ``s`` sits at address ``{s, i}``, where ``s`` is the CTU count's
+low bit, so each macro holds both ping-pong slots of 256 beats. The class state beats on ``bgi`` go to the two state
+registers as in the base and never reach a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Bank 0 (pixels 0 to 7)
+     - Bank 1 (pixels 8 to 15)
+     - Address
+   * - ``cur``
+     - ``u_ingest.u_cur_buffer.g_half[0].u_bank``
+     - ``u_ingest.u_cur_buffer.g_half[1].u_bank``
+     - ``{slot, beat}``
+   * - ``prv``
+     - ``u_ingest.u_prv_buffer.g_half[0].u_bank``
+     - ``u_ingest.u_prv_buffer.g_half[1].u_bank``
+     - ``{slot, beat}``
+   * - ``bgi``
+     - ``u_ingest.u_bgi_buffer.g_half[0].u_bank``
+     - ``u_ingest.u_bgi_buffer.g_half[1].u_bank``
+     - ``{slot, beat}``
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+Every cycle is one of three kinds for each picture, and a macro is never written and read in one cycle:
+
+- a read cycle, in which both macros of all three pictures read the next beat of the oldest CTU;
+- a write cycle, in which a picture whose input register holds a pixel beat writes it into both of its macros;
+- an idle cycle.
+
+The read schedule issues a read only when all three pictures hold the beat and no read was issued in the cycle before,
+so reads are at least two cycles apart. A write waits while the banks read, exactly as the base's write waited for a
+read on its bank pair, and takes the next cycle. A stream that keeps its input register full therefore writes in the
+cycles between reads, and in steady state each picture alternates read and write::
+
+    cycle      n     n+1    n+2    n+3    n+4
+    banks      R i   W j    R i+1  W j+1  R i+2
+    lanes      -     i lo   i hi   i+1 lo i+1 hi
+
+Here ``lo`` and ``hi`` are the beat's two halves (pixels 0 to 7 and 8 to 15). The bench's SRAM checker and the picture
+buffer's assertion (no write and read in one cycle) watch every macro.
+
+The read registers sit at the macro pins and load one cycle after each read, through a clock gate enabled by the read.
+They hold the beat for two cycles, and a select after them gives the lanes pixels 0 to 7 in the first cycle and 8 to 15
+in the second. The ingest tags the two cycles with ``read_valid`` and ``read_half``.
+
+Throughput and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CTU needs 256 reads two cycles apart, so 512 cycles. The two state beats on ``bgi`` are taken by the port in read
+cycles, but pixel beat 0 behind them reaches its macro one cycle later than it would without them, and the first read
+of each CTU follows the last one after three cycles rather than two. The sustained workload measures 513 cycles per
+CTU, one less than the specification's 514.
+
+Every stream keeps the base's rules. ``ready`` is computed a cycle ahead from the next cycle's state, the input register
+holds one beat, and a stream whose beat can't be written is held. A stream may fill the other slot, a whole CTU ahead,
+and no further. Only the base's three conditions hold the array (a full ``bgo`` FIFO, the first classes of a CTU ready
+before the previous CTU's classes are in the quadtree engine, a beat not yet written by all three pictures), and each
+holds all three streams with it. A stream held between two beats simply delays the read of the later beat, for one
+cycle or for many, and the read stays two cycles behind the write. A stream a CTU ahead writes into the other slot in
+the cycles between reads, and its write never meets a read of the same macro because reads and writes never share a
+cycle.
+
+The classifier hands a CTU's nodes to the quadtree engine at edge 11 after its last beat (see the latency budget), when
+the engine has long finished the CTU before, and the CTU's new state leaves ``bgo`` about as soon. The next CTU's first
+classes come at beat 28, about 60 cycles later, so with ``dec_ready`` and ``bgo_ready`` high the classifier never holds
+the array.
+
+Write-back
+~~~~~~~~~~
+
+The updater takes the lanes' half-beat each cycle and writes it into one half of the FIFO entry at the tail, each half
+behind a clock gate of its own. The tail moves on after the second half, so ``bgo`` sees only whole beats. A CTU's 256
+pixel beats and two state beats leave ``bgo`` in 513 cycles at most one a cycle, so the port is busy about half the
+time, and a ``bgo`` sink that takes a beat every second cycle never holds the array. The FIFO keeps eight beats, and
+each read still takes a credit.
+
+Read path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Note
+   * - 512x64 ``A_DOUT`` to read register
+     - 8.333 - 0.25 = 8.08 ns
+     - clock to output 6.42 to 6.73 ns at the slow corner up to 64 fF, 6.74 to 7.07 ns with the 5% derate, leaving
+       about 1.0 ns for wire and setup, so the register stands at the pins
+   * - read register through the half select to the lanes
+     - 8.08 ns
+     - a 2:1 select, up to 1 mm of wire, an 8-bit difference, its magnitude and the threshold compare, about 3 ns
+   * - 512x64 inputs
+     - setup 0.15 to 0.3 ns, hold about 1 ns on ``A_DIN``
+     - the base's hold margin of 0.15 ns for the banks' inputs applies
+
+No path needs an exception. The read registers hold each beat for two cycles, but the lanes take pixels 0 to 7 in the
+first cycle after the load, so the path from the register is a single-cycle path, and a multicycle path on it would be
+wrong.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The bound is the base's, 100 cycles from the edge that accepts a CTU's last data beat to the edge that accepts its last
+record, with ``dec_ready`` and ``bgo_ready`` high. The edges below were read from the sustained workload's worst CTU (85
+visits), whose last beat is on ``bgi``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - last beat into the input register
+     - 0
+   * - the banks read the beat before, the write waits
+     - 1
+   * - bank write
+     - 2
+   * - bank read
+     - 3
+   * - read registers at the pins
+     - 4
+   * - lanes, pixels 0 to 7, then pixels 8 to 15
+     - 5 to 6
+   * - half-beat sums, accumulate, last pair's sums
+     - 7 to 8
+   * - classify the last blocks
+     - 9
+   * - dilation, node array
+     - 10 to 11
+   * - 85 visits, one record each
+     - 12 to 96
+   * - last record accepted
+     - 97, leaving 3
+
+Against the base the beat's second half and the wait for a read each add one edge. The wait is at most one cycle,
+because reads are never in two consecutive cycles, and the read follows the write at once, because the write took a
+cycle without a read. A CTU whose last beat arrives in a cycle without a read skips edge 1 and takes 96.
+
+Reset
+~~~~~
+
+Every new register is reset (the read tags, the half flags, the read registers and their select), and the macros are
+never reset, as in the base. The minimum reset stays at 3 cycles, and the first CTU after a reset starts with an empty
+schedule, so its first read comes two cycles after all three pictures have written beat 0.
+
+Floorplan
+~~~~~~~~~
+
+With cell area ``A`` in mm2 from the synthesized netlist, the core area is ``(A + 0.946) / 0.45`` and its height is the
+square root of half of that, rounded to rows of 3.78 um. An estimate of 28,000 cells and 0.50 mm2 gives a core of about
+2.53 by 1.27 mm and a die of about 2.55 by 1.29 mm (3.29 mm2). The floorplan script computes the outline from the
+netlist, as for the base.
+
+- Each picture's two macros face each other across one routing channel of about 70 um, bank 0 above in R0 with its pins
+  down and bank 1 below in MX with its pins up. The channel holds the picture's 128 read register bits, their two clock
+  gates, the select register and the half select, so only 64 bits a picture leave it, 192 in all against the base's 384.
+- A west field holds the ``cur`` channel below a north strip of about 80 um and the ``prv`` channel under it. An east
+  field holds the ``bgi`` channel. This follows the north pin order (``cur`` and ``prv`` west, ``bgi`` and ``bgo``
+  east), and every channel opens toward the center column.
+- The center column, about 0.96 mm wide, holds the input registers under the north pins, the difference array beside
+  the channel mouths, and the classifier, quadtree engine and command decoder toward the south pins. The neighbor SRAM
+  sits at the south of the center in MX, pins up. Below the east field the ``bgo`` FIFO and updater have room near the
+  ``bgo`` pins.
+- Pins, grid and keep-outs follow the base's rules on the smaller die.
+
+Power
+~~~~~
+
+The macros see the same accesses as the base's banks: each read and each write of a beat takes two macros. Sign-off's
+workload runs CTUs back to back, one every 513 cycles against the base's 258, so its power is about half the base's.
+At the application's 588 cycles per CTU both do the same work, and the derivative should draw less by its smaller
+array and its six macros' idle clocks. The project's own run at 588 cycles gives the figure, with the SRAMs' share both
+ways, against the base's. The clock gates, the scan chains and the clock tree's structure are the base's.
