@@ -36,3 +36,4 @@ endmodule
 
 bind RM_IHPSG13_1P_256x64_c2_bm_bist sram_read_check #(.WIDTH(64)) read_check (.read_data(A_DOUT));
 bind RM_IHPSG13_1P_512x16_c2_bm_bist sram_read_check #(.WIDTH(16)) read_check (.read_data(A_DOUT));
+bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_read_check #(.WIDTH(64)) read_check (.read_data(A_DOUT));

@@ -8,7 +8,7 @@ module sultana_mdu_tb;
   localparam int BGI_BEATS = BEATS_PER_CTU + STATE_BEATS;
   localparam int BGO_BEATS = BEATS_PER_CTU + STATE_BEATS;
   localparam int LATENCY_BOUND = 100;
-  localparam real CTU_CYCLES_BOUND = 258.0;
+  localparam real CTU_CYCLES_BOUND = 4096.0 / LANES + 2.0;
   localparam int LATE_HEADER_CYCLES = 300;
   localparam int LONG_STALL_CYCLES = 400;
   localparam int HOLD_CYCLES = 700;
