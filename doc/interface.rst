@@ -405,3 +405,38 @@ Reset
 The streams carry no framing. After a reset the block takes the first beat of each input stream as beat 0 of a CTU (on ``bgi`` the first state beat) and the first command word as a new command. The register set returns to its reset values and every neighbor valid flag is cleared. The fetch engine, the command source and motion search must restart with the block at a CTU boundary. A CTU that was cut by the reset is dropped, and any of its records that had not left are lost.
 
 The first cycle after reset in which ``cmd_ready`` is high accepts a command word. The input streams become ready once a header is in.
+
+Memory derivative
+-----------------
+
+``sultana_mdu_m512`` has the same ports, formats, commands, records and rules as above, with these differences in rate.
+Its picture buffers are six single-port 512x64 SRAMs, two for each picture, and its difference array takes half a beat a
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ``sultana_mdu_m512``
+   * - input beats (``cur``, ``prv``, ``bgi`` pixel beats)
+     - one a cycle on each stream
+     - one a cycle while the array does not read, one every two cycles on each stream in steady state
+   * - ``bgi`` state beats
+     - one a cycle
+     - one a cycle, taken while the array reads
+   * - ``bgo`` beats
+     - up to one a cycle, one CTU every 258 cycles
+     - up to one a cycle, 258 beats every 513 cycles in steady state
+   * - cycles per CTU, all streams valid, both output readies high
+     - 258
+     - 513, within the 514 (4096/8 + 2) that eight lanes allow
+   * - last data beat to last record
+     - at most 100 cycles
+     - at most 100 cycles (97 on the sustained workload)
+
+A picture's two SRAMs are read together and written together, and never read in two consecutive cycles. A stream whose
+input register holds a pixel beat writes it in the first cycle without a read that has a free slot for it, and its
+``ready`` is low while the beat waits. As in the base, every ``ready`` is computed from the block's own state and never from a ``valid`` in the same
+cycle, a stream may run one CTU ahead of the others and no further, and the order of readies while ``dec_ready`` or
+``bgo_ready`` is low is free.

@@ -1300,9 +1300,11 @@ CTU, one less than the specification's 514.
 Every stream keeps the base's rules. ``ready`` is computed a cycle ahead from the next cycle's state, the input register
 holds one beat, and a stream whose beat can't be written is held. A stream may fill the other slot, a whole CTU ahead,
 and no further. Only the base's three conditions hold the array (a full ``bgo`` FIFO, the first classes of a CTU ready
-before the previous CTU's classes are in the quadtree engine, a beat not yet written by all three pictures), and each
-holds all three streams with it. A stream held between two beats simply delays the read of the later beat, for one
-cycle or for many, and the read stays two cycles behind the write. A stream a CTU ahead writes into the other slot in
+before the previous CTU's classes are in the quadtree engine, a beat not yet written by all three pictures). The first
+two also hold all three streams, the third only the reads, so that a stream may still run ahead. Each of them acts
+only when a read is about to be issued. A read once issued always runs to the end of its second half, since nothing
+behind the read registers can stop, so no hold ever falls between the two halves of a beat. A stream held between two
+beats simply delays the read of the later beat, for one cycle or for many, and the read follows its write at once. A stream a CTU ahead writes into the other slot in
 the cycles between reads, and its write never meets a read of the same macro because reads and writes never share a
 cycle.
 
@@ -1317,8 +1319,8 @@ Write-back
 The updater takes the lanes' half-beat each cycle and writes it into one half of the FIFO entry at the tail, each half
 behind a clock gate of its own. The tail moves on after the second half, so ``bgo`` sees only whole beats. A CTU's 256
 pixel beats and two state beats leave ``bgo`` in 513 cycles at most one a cycle, so the port is busy about half the
-time, and a ``bgo`` sink that takes a beat every second cycle never holds the array. The FIFO keeps eight beats, and
-each read still takes a credit.
+time. A ``bgo`` sink must take 258 beats in 513 cycles to keep the array going; one that takes a beat only every second
+cycle needs 516 and holds the array after a few CTUs. The FIFO keeps eight beats, and each read still takes a credit.
 
 Read path
 ~~~~~~~~~
@@ -1335,10 +1337,11 @@ Read path
        about 1.0 ns for wire and setup, so the register stands at the pins
    * - read register through the half select to the lanes
      - 8.08 ns
-     - a 2:1 select, up to 1 mm of wire, an 8-bit difference, its magnitude and the threshold compare, about 3 ns
+     - a 2:1 select, up to about 1.3 mm of wire from the farthest channel, an 8-bit difference, its magnitude and the
+       threshold compare, about 3.5 ns
    * - 512x64 inputs
-     - setup 0.15 to 0.3 ns, hold about 1 ns on ``A_DIN``
-     - the base's hold margin of 0.15 ns for the banks' inputs applies
+     - setup 0.16 to 0.56 ns at the slow corner, hold 0.32 to 0.43 ns at the fast corner
+     - within 13 ps of the 256x64's tables, so the base's hold margin of 0.15 ns for the banks' inputs applies
 
 No path needs an exception. The read registers hold each beat for two cycles, but the lanes take pixels 0 to 7 in the
 first cycle after the load, so the path from the register is a single-cycle path, and a multicycle path on it would be
@@ -1388,14 +1391,15 @@ Reset
 
 Every new register is reset (the read tags, the half flags, the read registers and their select), and the macros are
 never reset, as in the base. The minimum reset stays at 3 cycles, and the first CTU after a reset starts with an empty
-schedule, so its first read comes two cycles after all three pictures have written beat 0.
+schedule, so its first read comes in the cycle after the last of the three pictures has written beat 0.
 
 Floorplan
 ~~~~~~~~~
 
 With cell area ``A`` in mm2 from the synthesized netlist, the core area is ``(A + 0.946) / 0.45`` and its height is the
-square root of half of that, rounded to rows of 3.78 um. An estimate of 28,000 cells and 0.50 mm2 gives a core of about
-2.53 by 1.27 mm and a die of about 2.55 by 1.29 mm (3.29 mm2). The floorplan script computes the outline from the
+square root of half of that, rounded to rows of 3.78 um. An estimate of 28,000 cells and about 0.53 mm2 gives a core of
+about 2.56 by 1.28 mm and a die of about 2.58 by 1.30 mm (3.35 mm2), 95% of the limit. The largest 2:1 die within the
+limit, 347 rows, would hold 0.60 mm2 of cells. The floorplan script computes the outline from the
 netlist, as for the base.
 
 - Each picture's two macros face each other across one routing channel of about 70 um, bank 0 above in R0 with its pins
@@ -1413,8 +1417,11 @@ netlist, as for the base.
 Power
 ~~~~~
 
-The macros see the same accesses as the base's banks: each read and each write of a beat takes two macros. Sign-off's
-workload runs CTUs back to back, one every 513 cycles against the base's 258, so its power is about half the base's.
-At the application's 588 cycles per CTU both do the same work, and the derivative should draw less by its smaller
-array and its six macros' idle clocks. The project's own run at 588 cycles gives the figure, with the SRAMs' share both
-ways, against the base's. The clock gates, the scan chains and the clock tree's structure are the base's.
+The macros see as many accesses as the base's banks: each read and each write of a beat takes two macros. A 512x64
+access costs more than a 256x64 one, by the kit's Liberty at the typical corner 26% more for a write and 39% more for
+a read, so at the application's 588 cycles per CTU the SRAMs should draw about 11 mW more than the base's, which the
+smaller array does not make up. Sign-off's workload runs CTUs back to back, one every 513 cycles against the base's
+258, so its figure should be about 70 to 75% of the base's. The project's own run at 588 cycles gives the figure, with
+the SRAMs' share both ways, against the base's. The clock gating follows the base's rules, with new gates on the read
+registers and on each half of a FIFO entry, each with ``scan_en`` as its test enable. The scan chains and the clock
+tree's structure are the base's.
