@@ -107,8 +107,10 @@ endef
 # SIMULATION
 # Four-state runs of the reset and scan checks. Every register, latch and memory starts unknown. The kit's cell
 # models take FUNCTIONAL and run without their specify blocks, at zero delay.
-SIMULATION_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach macro,$(MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
+# A configuration on other macros sets SIMULATION_MACROS for its own targets.
+SIMULATION_MACROS = $(MACROS)
+SIMULATION_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(SIMULATION_MACROS),$(SRAM_DIR)/verilog/$(macro).v) \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SIMULATION_THREADS ?= 4
