@@ -222,6 +222,7 @@ include quadtree_walk.mk
 
 # 150 MHZ SPEED GRADE
 include fast.mk
+include m512.mk
 
 # COPIED UNITS
 include copies.mk
