@@ -11,9 +11,12 @@ SRAM_POWER_JOBS := 2
 SRAM_POWER_TABLE := $(SRAM_POWER_OUT)/sram_power.rst
 SRAM_POWER_MACROS := --macro banks=RM_IHPSG13_1P_256x64_c2_bm_bist:12 \
   --macro neighbor=RM_IHPSG13_1P_512x16_c2_bm_bist:1
+SRAM_POWER_M512_MACROS := --macro banks=RM_IHPSG13_1P_512x64_c2_bm_bist:6 \
+  --macro neighbor=RM_IHPSG13_1P_512x16_c2_bm_bist:1
 # The Makefile sets APPLICATION_CTU_CYCLES after this file is read, and the folder names need the rate here
 SRAM_POWER_CTU_CYCLES := 588
 SRAM_POWER_FAST_CTU_CYCLES := 735
+SRAM_POWER_M512_CTU_CYCLES := 513
 SRAM_POWER_ECO_CASES := +cases=$(ECO_SRC)/tests/cases
 
 $(SRAM_POWER_OUT)/sim/%.vcd: SIMULATION_THREADS := 2
@@ -47,6 +50,10 @@ $(eval $(call sram_power_simulation,lp_588,$(LP_RTL_FILES),tb/sultana_mdu_tb.sv,
 $(eval $(call sram_power_simulation,fast_258,$(FAST_RTL_FILES),tb/sultana_mdu_tb.sv,$(FAST_PERIOD_NS),+test=workload))
 $(eval $(call sram_power_simulation,fast_735,$(FAST_RTL_FILES),tb/sultana_mdu_tb.sv,$(FAST_PERIOD_NS),\
   +test=workload +ctu_interval=$(SRAM_POWER_FAST_CTU_CYCLES)))
+$(eval $(call sram_power_simulation,m512_513,$(M512_RTL_FILES),tb/sultana_mdu_tb.sv,$(FUNC_PERIOD_NS),+test=workload))
+$(eval $(call sram_power_simulation,m512_588,$(M512_RTL_FILES),tb/sultana_mdu_tb.sv,$(FUNC_PERIOD_NS),\
+  +test=workload +ctu_interval=$(SRAM_POWER_CTU_CYCLES)))
+$(SRAM_POWER_OUT)/sim/m512_%.vcd: SIMULATION_MACROS = $(M512_MACROS)
 
 # SIGN-OFF CONFIGURATIONS
 # Sign-off's own workload runs from the revision's configuration. The other rate adds only the workload to it, as
@@ -71,6 +78,8 @@ $(eval $(call sram_power_paced_config,sultana_mdu_compact_eco,$(SRAM_POWER_CTU_C
   +test=workload +ctu_interval=$(SRAM_POWER_CTU_CYCLES) $(SRAM_POWER_ECO_CASES)))
 $(eval $(call sram_power_paced_config,sultana_mdu_fast,$(SRAM_POWER_FAST_CTU_CYCLES),\
   +test=workload +ctu_interval=$(SRAM_POWER_FAST_CTU_CYCLES)))
+$(eval $(call sram_power_paced_config,sultana_mdu_m512,$(SRAM_POWER_CTU_CYCLES),\
+  +test=workload +ctu_interval=$(SRAM_POWER_CTU_CYCLES)))
 
 $(SRAM_POWER_OUT)/sultana_mdu_lp_258.toml: $(LIMITS) $(LP_CONFIG) sram_power.mk
 	@mkdir -p $(SRAM_POWER_OUT)
@@ -80,7 +89,7 @@ $(SRAM_POWER_OUT)/sultana_mdu_lp_258.toml: $(LIMITS) $(LP_CONFIG) sram_power.mk
 
 # RESULTS
 # $(1) revision, $(2) rate, $(3) configuration, $(4) final DEF, $(5) RTL run, $(6) period in ns, $(7) its name,
-# $(8) --signoff-workload where the rate is sign-off's
+# $(8) --signoff-workload where the rate is sign-off's, $(9) the macros if not the base's
 define sram_power_result
 $(SRAM_POWER_OUT)/$(1)_$(2)/report.json: $(wildcard $(4)) $(3)
 	@test -f $(4) || { echo "sram-power: no final layout $(4) of $(1), which is not built here"; exit 1; }
@@ -91,7 +100,7 @@ $(SRAM_POWER_OUT)/$(1)_$(2)/report.json: $(wildcard $(4)) $(3)
 $(SRAM_POWER_OUT)/$(1)_$(2).json: $(SRAM_POWER_OUT)/sim/$(5).vcd $(SRAM_POWER_OUT)/$(1)_$(2)/report.json \
   scripts/sram_power.py
 	@python3 scripts/sram_power.py measure --vcd $(SRAM_POWER_OUT)/sim/$(5).vcd \
-	  --signoff $(SRAM_POWER_OUT)/$(1)_$(2) $(SRAM_POWER_MACROS) --period-ns $(6) --revision $(1) --rate $(2) \
+	  --signoff $(SRAM_POWER_OUT)/$(1)_$(2) $(or $(9),$(SRAM_POWER_MACROS)) --period-ns $(6) --revision $(1) --rate $(2) \
 	  --simulation "$(7)" $(8) --json $$@.partial > $(SRAM_POWER_OUT)/$(1)_$(2).txt \
 	  || { cat $(SRAM_POWER_OUT)/$(1)_$(2).txt; rm -f $$@.partial; exit 1; }
 	@grep '^TOTAL' $(SRAM_POWER_OUT)/$(1)_$(2).txt | sed 's/^TOTAL/sram-power: $(1) at $(2),/'
@@ -102,7 +111,7 @@ endef
 
 # The arguments are stripped once here, since the calls below are broken over lines
 add_sram_power_result = $(eval $(call sram_power_result,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip \
-  $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8))))
+  $(4)),$(strip $(5)),$(strip $(6)),$(strip $(7)),$(strip $(8)),$(strip $(9))))
 
 sram_power_config = $(SRAM_POWER_OUT)/$(1)_$(2).toml
 
@@ -130,6 +139,10 @@ $(call add_sram_power_result,sultana_mdu_fast,258,$(FAST_CONFIG),$(FAST_FINAL).d
   $(SRAM_POWER_FAST_RTL),--signoff-workload)
 $(call add_sram_power_result,sultana_mdu_fast,735,$(call sram_power_config,sultana_mdu_fast,735),$(FAST_FINAL).def,\
   fast_735,$(FAST_PERIOD_NS),$(SRAM_POWER_FAST_RTL),)
+$(call add_sram_power_result,sultana_mdu_m512,$(SRAM_POWER_M512_CTU_CYCLES),$(M512_CONFIG),$(M512_FINAL).def,m512_513,\
+  $(FUNC_PERIOD_NS),derivative RTL,--signoff-workload,$(SRAM_POWER_M512_MACROS))
+$(call add_sram_power_result,sultana_mdu_m512,588,$(call sram_power_config,sultana_mdu_m512,588),$(M512_FINAL).def,\
+  m512_588,$(FUNC_PERIOD_NS),derivative RTL,,$(SRAM_POWER_M512_MACROS))
 
 # Each run takes the threads of the whole budget, so none runs beside another
 .NOTPARALLEL: $(SRAM_POWER_TABLE) $(SRAM_POWER_RESULTS)
