@@ -234,7 +234,7 @@ include views.mk
 
 # SIGN-OFF
 # Rebuilds what changed in the base, the ECO revision, the compact derivative, the compact ECO revision, the
-# low-power revision and the speed grade up to their GDS, runs the command on each with its figures recorded, then the project's own
+# low-power revision, the speed grade and the memory derivative up to their GDS, runs the command on each with its figures recorded, then the project's own
 # checks on each. The compact ECO revision has open items in signoff/pending, so a release run leaves its command run
 # out. Every check runs, and the target fails if any of them fails.
 # make release runs the same with the command's release bars, under which nothing may stay open, against the figures
@@ -247,7 +247,8 @@ COMPACT_ECO_SIGNOFF = signoff run signoff/sultana_mdu_compact_eco.toml -j $(THRE
   --out $(SIGNOFF_OUT)/sultana_mdu_compact_eco $(SIGNOFF_FLAGS) || status=1;
 COMPACT_ECO_RELEASE_NOTE := echo "sultana_mdu_compact_eco: open item in signoff/pending, no release run";
 
-signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds $(FAST_FINAL).gds
+signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds $(FAST_FINAL).gds \
+  $(M512_FINAL).gds
 	@status=0; \
 	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -264,28 +265,32 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL)
 	$(MAKE) --no-print-directory lp-own-checks || { echo "lp-own-checks: FAIL"; status=1; }; \
 	signoff run $(FAST_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_fast $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || { echo "fast-own-checks: FAIL"; status=1; }; \
+	signoff run $(M512_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_m512 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory m512-own-checks || { echo "m512-own-checks: FAIL"; status=1; }; \
 	exit $$status
 
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/release
 
 # POWER AT THE APPLICATION'S RATE
-# Sign-off takes power from the sustained workload, whose CTUs run back to back, one every 258 cycles. This target
-# runs the same workload with the sources paced to the application's 588 cycles per CTU, through a configuration
-# in the output folder that adds only the workload's plusargs to each revision's own. The low-power revision's limits
-# already name that workload, so its paced run gives its sign-off figure.
+# Sign-off takes power from the sustained workload, whose CTUs run back to back, one every 258 cycles (513 in the
+# memory derivative). This target runs the same workload with the sources paced to the application's 588 cycles per
+# CTU, through a configuration in the output folder that adds only the workload's plusargs to each revision's own. The
+# low-power revision's limits already name that workload, so its paced run gives its sign-off figure.
 APPLICATION_CTU_CYCLES := 588
 POWER_PACED_OUT := build/power_paced
 
 .PHONY: power-paced power-full-rate
 
-power-paced: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds $(FAST_FINAL).gds
+power-paced: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds $(FAST_FINAL).gds \
+  $(M512_FINAL).gds
 	$(call paced_power,sultana_mdu,)
 	$(call paced_power,sultana_mdu_eco, +cases=$(ECO_SRC)/tests/cases)
 	$(call paced_power,sultana_mdu_compact,)
 	$(call paced_power,sultana_mdu_compact_eco, +cases=$(ECO_SRC)/tests/cases)
 	$(call paced_power,sultana_mdu_lp,)
 	$(call paced_power,sultana_mdu_fast,,$(FAST_CTU_CYCLES))
+	$(call paced_power,sultana_mdu_m512,)
 
 # $(1) configuration, $(2) further plusargs of its workload, $(3) cycles per CTU if not the base's
 define paced_power

@@ -1399,20 +1399,36 @@ Floorplan
 With cell area ``A`` in mm2 from the synthesized netlist, the core area is ``(A + 0.946) / 0.45`` and its height is the
 square root of half of that, rounded to rows of 3.78 um. An estimate of 28,000 cells and about 0.53 mm2 gives a core of
 about 2.56 by 1.28 mm and a die of about 2.58 by 1.30 mm (3.35 mm2), 95% of the limit. The largest 2:1 die within the
-limit, 347 rows, would hold 0.60 mm2 of cells. The floorplan script computes the outline from the
-netlist, as for the base.
+limit, 347 rows, would hold 0.60 mm2 of cells. The floorplan script computes the outline from the netlist, as for the
+base.
 
-- Each picture's two macros face each other across one routing channel of about 70 um, bank 0 above in R0 with its pins
+The first synthesis of the derivative's RTL gave 26,429 cells of 0.517 mm2, 6% under the estimate of 28,000. The base's
+RTL gives 29,974 under the same settings, so the changed units came out 3,545 cells smaller, where the estimate had
+taken about a third of the array's 4,600. The estimate is corrected to the synthesized figure. With that netlist
+the core is 2547.84 x 1273.86 um (337 rows, 2:1) at 45.1%, in a die of 2568.00 x 1296.54 um (3,329,515 um2, 94.4% of
+the limit).
+
+- Each picture's two macros face each other across one routing channel of 69.48 um, bank 0 above in R0 with its pins
   down and bank 1 below in MX with its pins up. The channel holds the picture's 128 read register bits, their two clock
-  gates, the select register and the half select, so only 64 bits a picture leave it, 192 in all against the base's 384.
-- A west field holds the ``cur`` channel below a north strip of about 80 um and the ``prv`` channel under it. An east
-  field holds the ``bgi`` channel. This follows the north pin order (``cur`` and ``prv`` west, ``bgi`` and ``bgo``
-  east), and every channel opens toward the center column.
-- The center column, about 0.96 mm wide, holds the input registers under the north pins, the difference array beside
-  the channel mouths, and the classifier, quadtree engine and command decoder toward the south pins. The neighbor SRAM
-  sits at the south of the center in MX, pins up. Below the east field the ``bgo`` FIFO and updater have room near the
-  ``bgo`` pins.
-- Pins, grid and keep-outs follow the base's rules on the smaller die.
+  gates, the select register and the half select, so only 64 bits a picture leave it, 192 in all against the base's
+  384. Its mouth also takes the picture's 128 write bits, because the two banks hold different halves of the beat,
+  and about 20 address, enable and scan nets, about 210 in all, twice the base's write traffic a channel.
+- A west field holds the ``cur`` channel below a north strip of 80 um and the ``prv`` channel under it. An east field
+  holds the ``bgi`` channel. Every channel opens toward the center column, which runs from x = 794.56 to 1773.12 um.
+- The 520 north pins close up over the center column at 1.44 um (three Metal4 tracks), from x = 910.08 to 1657.44 um,
+  in the fetch engine's order. With the base's spread a third of them stood over the fields, and their input and output
+  cells were stranded over or below a field, reaching their pins down the die's edge or through a channel.
+- No cell stands in the strip over a field, and during global placement each channel is fenced for its own 130
+  registers, two clock gates and half select, with every other cell kept out. The registers of a channel are stitched
+  into the scan chains in their order along it, so that the scan hops stay inside the channel.
+- The center column holds the input registers under the north pins, the difference array beside the channel mouths,
+  the write-back FIFO and the updater toward the ``bgo`` pins at its northeast, and the classifier, quadtree engine and
+  command decoder toward the south pins. The neighbor SRAM sits at the south of the center in MX, pins up.
+- The grid, keep-outs and south pins follow the base's rules on the smaller die.
+
+The run records give each floorplan that was judged, at placement and at global route, with its picture and
+congestion. Moving the ``prv`` pair into the east field, under ``bgi``, was worse on every figure: both east mouths
+then fed the east side of the array while ``cur`` came alone from the west, and the array missed setup at placement.
 
 Power
 ~~~~~

@@ -51,6 +51,12 @@ step fast-early make fast-early
 step fast-floorplan make fast-check-floorplan
 step fast-outline make fast-check-outline
 step fast-equivalence make fast-equivalence
+step m512-bench make m512-bench
+step m512-flow make m512-place
+step m512-early make m512-early
+step m512-floorplan make m512-check-floorplan
+step m512-outline make m512-check-outline
+step m512-equivalence make m512-equivalence
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
