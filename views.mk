@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
 # Each revision gets its GDS, abstract, netlist and SPEF, Liberty at three corners and SDC for both modes, from its
-# final database. The cell of the ECO revision, the compact derivative and the low-power revision is still
-# sultana_mdu.
+# final database. The cell of every revision and derivative is still sultana_mdu.
 VIEWS_OUT := build/views
 VIEWS_CHECK_OUT := build/views_check
 VIEW_THREADS ?= 4
@@ -24,10 +23,10 @@ export TYP_LIB_FILES
 EXTRACTION_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_C_UNITS := slow 1.12 typ 1 fast 0.88
 
-.PHONY: views views-base views-eco views-compact views-compact-eco views-lp views-fast views-check views-check-lp \
-        views-check-fast
+.PHONY: views views-base views-eco views-compact views-compact-eco views-lp views-fast views-m512 views-check \
+        views-check-lp views-check-fast views-check-m512
 
-views: views-base views-eco views-compact views-compact-eco views-lp views-fast
+views: views-base views-eco views-compact views-compact-eco views-lp views-fast views-m512
 
 views-base: $(FINAL).gds
 	$(call write_revision_views,sultana_mdu,$(FINAL))
@@ -49,6 +48,17 @@ FAST_VIEW_SDC_FILES := $(FAST_SDC) constraints/shift.sdc
 
 views-fast: $(FAST_FINAL).gds
 	$(call write_revision_views,sultana_mdu_fast,$(FAST_FINAL),$(FAST_VIEW_SDC_FILES))
+
+# The memory derivative's views and their check read its own macro views, with the 512x64 bank in place of the
+# 256x64. They are private, so that they do not reach the rules that rebuild its layout.
+M512_VIEW_TARGETS := views-m512 views-check-m512
+$(M512_VIEW_TARGETS): private LEF_FILES := $(M512_LEF_FILES)
+$(M512_VIEW_TARGETS): private SLOW_LIB_FILES := $(M512_SLOW_LIB_FILES)
+$(M512_VIEW_TARGETS): private FAST_LIB_FILES := $(M512_FAST_LIB_FILES)
+$(M512_VIEW_TARGETS): private TYP_LIB_FILES := $(M512_TYP_LIB_FILES)
+
+views-m512: $(M512_FINAL).gds
+	$(call write_revision_views,sultana_mdu_m512,$(M512_FINAL))
 
 # The extraction runs in OpenROAD, as sign-off's does, so that each SPEF is the one that sign-off reads. The layout
 # tool's own extraction of the same DEF came out 1.4% higher in total capacitance, and up to several percent on a net.
@@ -99,12 +109,16 @@ views-check:
 	$(call check_revision_views,sultana_mdu_compact_eco,$(COMPACT_ECO_FINAL))
 	$(call check_revision_views,sultana_mdu_lp,$(LP_FINAL))
 	$(call check_revision_views,sultana_mdu_fast,$(FAST_FINAL),$(FAST_VIEW_SDC_FILES))
+	@$(MAKE) --no-print-directory views-check-m512
 
 views-check-lp:
 	$(call check_revision_views,sultana_mdu_lp,$(LP_FINAL))
 
 views-check-fast:
 	$(call check_revision_views,sultana_mdu_fast,$(FAST_FINAL),$(FAST_VIEW_SDC_FILES))
+
+views-check-m512:
+	$(call check_revision_views,sultana_mdu_m512,$(M512_FINAL))
 
 # $(1) revision, $(2) final database without its extension, $(3) mode, $(4) corner, $(5) constraints of each mode if
 # not the base's
