@@ -26,7 +26,7 @@ module mdu_picture_buffer import mdu_pkg::*; (
   end
 
   // The ingest writes only in cycles without a read
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && read_enable));
+  assert property (@(posedge clk) disable iff (!rst_n) write_enable |-> !read_enable);
 
   // BANKS
   // Bank 0 holds pixels 0 to 7 and bank 1 pixels 8 to 15 of each beat, both at one address. The read registers sit
