@@ -223,6 +223,7 @@ include quadtree_walk.mk
 # 150 MHZ SPEED GRADE
 include fast.mk
 include m512.mk
+include m512_checks.mk
 
 # COPIED UNITS
 include copies.mk

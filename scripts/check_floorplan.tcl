@@ -156,37 +156,38 @@ if {[info exists spare_gates]} {
 }
 
 # MACROS
-# Each channel's banks hold one picture's pixel half: pair 0 above in R0 with its pins down, pair 1 below in MX.
-set banks {}
-set neighbor {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $bank_master} {
-    if {![regexp $bank_name_pattern [$inst getName] -> picture pair half]} {
-      fault "bank [$inst getName] has no picture, pair and half in its name"
-      continue
-    }
-    dict set banks $picture,$half,$pair $inst
-  } elseif {$master eq $neighbor_master} {
-    lappend neighbor $inst
-  }
+# Each channel's banks hold one picture's pixel half: pair 0 above in R0 with its pins down, pair 1 below in MX. A
+# channel entry that names a picture alone is that picture's only channel, whose banks the settings file under half 0.
+if {[catch {find_banks} banks]} {
+  fault $banks
+  set banks {}
 }
-if {[dict size $banks] != 12 || [llength $neighbor] != 1} {
-  fault "found [dict size $banks] banks and [llength $neighbor] neighbor SRAMs, not 12 and 1"
+set neighbor [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $neighbor_master} continue
+  set inst
+}]
+if {[llength $neighbor] != 1} {
+  fault "found [llength $neighbor] neighbor SRAMs, not 1"
+}
+proc channel_label {picture half} {
+  expr {$half eq "" ? $picture : "$picture pixels [expr {$half ? {8-15} : {0-7}}]"}
 }
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set channel_banks 0
 foreach side {west east} {
   set channels [set ${side}_channels]
   set previous_bottom [$core yMax]
   foreach channel $channels {
     lassign $channel picture half
-    if {![dict exists $banks $picture,$half,0] || ![dict exists $banks $picture,$half,1]} {
-      fault "channel $side $picture $half lacks a bank"
+    set key $picture,[expr {$half eq "" ? 0 : $half}]
+    set label "channel $side [channel_label $picture $half]"
+    if {![dict exists $banks $key,0] || ![dict exists $banks $key,1]} {
+      fault "$label lacks a bank"
       continue
     }
-    set upper [dict get $banks $picture,$half,0]
-    set lower [dict get $banks $picture,$half,1]
-    set label "channel $side $picture pixels [expr {$half ? {8-15} : {0-7}}]"
+    set upper [dict get $banks $key,0]
+    set lower [dict get $banks $key,1]
+    incr channel_banks 2
     if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX"} {
       fault "$label: orientations [$upper getOrient] over [$lower getOrient], not R0 over MX"
     }
@@ -209,12 +210,17 @@ foreach side {west east} {
     }
   }
 }
-set top_bank_edge [tcl::mathfunc::max {*}[lmap {key inst} $banks { [$inst getBBox] yMax }]]
-set strip [um [expr {[$core yMax] - $top_bank_edge}]]
-if {$strip < $north_strip - 3.78 || $strip > $north_strip + 3.78} {
-  fault [format "north strip %.2f um, not %.0f um" $strip $north_strip]
-} else {
-  pass [format "north strip %.2f um" $strip]
+if {$channel_banks != [dict size $banks]} {
+  fault "[dict size $banks] banks, of which the channels of the settings hold $channel_banks"
+}
+if {[dict size $banks]} {
+  set top_bank_edge [tcl::mathfunc::max {*}[lmap {key inst} $banks { [$inst getBBox] yMax }]]
+  set strip [um [expr {[$core yMax] - $top_bank_edge}]]
+  if {$strip < $north_strip - 3.78 || $strip > $north_strip + 3.78} {
+    fault [format "north strip %.2f um, not %.0f um" $strip $north_strip]
+  } else {
+    pass [format "north strip %.2f um" $strip]
+  }
 }
 foreach inst $neighbor {
   set box [$inst getBBox]
@@ -227,24 +233,29 @@ foreach inst $neighbor {
 }
 
 # CHANNEL REGISTERS
-# Each routing channel holds its own select register and the read register bits of its pixel half.
+# Each routing channel holds its own select register and the read register bits of its pixel half, or of both halves
+# where a picture has one channel.
+set half_channels [expr {[llength [lindex $west_channels 0]] > 1}]
 dict for {key upper} $banks {
   lassign [split $key ,] picture half pair
-  if {$pair} continue
+  if {$pair || ![dict exists $banks $picture,$half,1]} continue
   set lower [dict get $banks $picture,$half,1]
   set x0 [[$upper getBBox] xMin]
   set x1 [[$upper getBBox] xMax]
   set y0 [[$lower getBBox] yMax]
   set y1 [[$upper getBBox] yMin]
   set outside 0
-  set registers [channel_registers $upper $half]
+  if {[catch {channel_registers $upper $half} registers]} {
+    fault $registers
+    continue
+  }
   foreach inst $registers {
     set box [$inst getBBox]
     if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
       incr outside
     }
   }
-  set label "channel $picture pixels [expr {$half ? {8-15} : {0-7}}]"
+  set label "channel [channel_label $picture [expr {$half_channels ? $half : {}}]]"
   if {$outside} {
     fault "$label: $outside of [llength $registers] select and read registers outside it"
   } else {
@@ -353,8 +364,28 @@ if {[info exists north_pin_pitch]} {
   }
 }
 
+# Where the settings keep the north pins off the fields, they stand over the centre column between the fields.
+if {[info exists north_pins_over_centre] && $north_pins_over_centre && [dict size $banks]} {
+  set xs [lmap pin [pins_on_edge north] { lindex $pin 0 }]
+  set west_edge [tcl::mathfunc::max {*}[lmap {key inst} $banks {
+    if {[[$inst getBBox] xMax] > $core_middle} continue
+    [$inst getBBox] xMax
+  }]]
+  set east_edge [tcl::mathfunc::min {*}[lmap {key inst} $banks {
+    if {[[$inst getBBox] xMin] < $core_middle} continue
+    [$inst getBBox] xMin
+  }]]
+  set text [format "north pins %.2f to %.2f um, centre column %.2f to %.2f um" [um [lindex $xs 0]] [um [lindex $xs end]] \
+    [um $west_edge] [um $east_edge]]
+  if {[lindex $xs 0] < $west_edge || [lindex $xs end] > $east_edge} {
+    fault "$text: pins over a field"
+  } else {
+    pass "$text"
+  }
+}
+
 # Where the settings keep the north strip over the fields free, no cell stands there.
-if {[info exists field_strip_free] && $field_strip_free} {
+if {[info exists field_strip_free] && $field_strip_free && [dict size $banks]} {
   set field_top [tcl::mathfunc::max {*}[lmap {key inst} $banks { [$inst getBBox] yMax }]]
   set field_spans [lsort -unique [lmap {key inst} $banks { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }]]
   set in_strip 0

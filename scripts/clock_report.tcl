@@ -115,11 +115,17 @@ foreach corner {slow fast} {
     set offset [expr {$macro_latency - $reader_mean}]
     set master [[$inst getMaster] getName]
     if {[info exists macro_clock_window] && [dict exists $macro_clock_window $master]} {
-      # an advanced macro: at the slow corner its advance lies in its window, elsewhere it is no later than its
-      # registers and no further ahead than the window allows
-      lassign [dict get $macro_clock_window $master] least most
+      # an advanced macro: at the slow corner its advance lies in its window, elsewhere it is no further ahead than
+      # the window allows and at most the offset limit behind, or at least a third figure ahead where one is given
+      lassign [dict get $macro_clock_window $master] least most fast_least
       set low [expr {-$most}]
-      set high [expr {$corner eq "slow" ? -$least : $macro_offset_limit}]
+      if {$corner eq "slow"} {
+        set high [expr {0.0 - $least}]
+      } elseif {$fast_least ne ""} {
+        set high [expr {0.0 - $fast_least}]
+      } else {
+        set high $macro_offset_limit
+      }
       puts [format "MACRO %s %s: clock %.3f ns, its %d read registers %.3f ns, offset %+.3f ns, window %+.3f to %+.3f ns" \
         $corner [$inst getName] $macro_latency [llength $reader_latencies] $reader_mean $offset $low $high]
       if {$offset < $low || $offset > $high} {

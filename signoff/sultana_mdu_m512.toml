@@ -56,3 +56,48 @@ scheme = "static"
 from = ["test_mode"]
 modes = ["func", "shift"]
 reason = "low in functional use; the tester raises it while rst_n is low, before the first shift, holds it high through the whole test, captures included, and lowers it again only while rst_n is low. scan_en is no crossing: it toggles at every capture and is timed as an input at the shift clock"
+
+# FAULTS
+[[fault]]
+patch = "tests/faults/m512_channel_order.patch"
+command = "make m512-check-floorplan"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/m512/flow/3_2_detail_place.odb"]
+
+[[fault]]
+name = "m512_netlist_grown"
+build = "python3 tests/faults/netlist_grown.py build/m512/1_synth.v"
+command = "make m512-check-outline"
+says = "OUTLINE CHECK FAIL"
+needs = ["build/m512/1_synth.v", "build/m512/flow/2_2_power_grid.def"]
+
+[[fault]]
+name = "m512_strap_moved"
+build = "python3 tests/faults/strap_moved.py build/m512/flow/6_1_final.def"
+command = "make m512-check-grid"
+says = "STRAP CHECK FAIL"
+needs = ["build/m512/flow/6_1_final.def"]
+
+[[fault]]
+patch = "tests/faults/m512_macro_window.patch"
+command = "make m512-check-clock"
+says = "CLOCK CHECK FAIL"
+needs = ["build/m512/flow/6_1_final.odb", "build/m512/flow/6_1_final.spef"]
+
+[[fault]]
+name = "m512_scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/m512/flow/6_1_final.v"
+command = "make m512-scan-sim"
+says = "SCAN SIM FAIL"
+needs = ["build/m512/flow/6_1_final.v"]
+
+[[fault]]
+patch = "tests/faults/m512_read_valid_not_reset.patch"
+command = "make m512-reset-xcheck"
+says = "RESET XCHECK FAIL"
+needs = ["build/m512/1_synth.v"]
+
+[[fault]]
+patch = "tests/faults/m512_bank_clock_inverted.patch"
+command = "make m512-sram-read-check"
+says = "SRAM READ CHECK FAIL"
