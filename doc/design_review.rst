@@ -17,7 +17,9 @@ the low-power revision, given the requirements, the interface specification, the
 RTL, and cases 71 to 79 from its bench, mutant, power and layout runs. Cases 80 to 88 come from a review of the
 plan's section Speed grade for the 150 MHz grade, given the requirements, the interface specification, the test
 protocol, the grade's constraints and flow settings and an early sign-off run of its layout, and cases 89 to 95 from
-the grade's layout runs.
+the grade's layout runs. Cases 96 to 102 come from a review of the plan's section Memory derivative, given the
+requirements, the interface specification, the test protocol and the SRAM's Liberty and datasheet, and cases 103 to
+107 from the derivative's runs and checks.
 
 .. list-table::
    :header-rows: 1
@@ -649,3 +651,88 @@ the grade's layout runs.
      - minor
      - None; listed in the README with the other repeated code.
      - not covered
+   * - 96
+     - The memory derivative's channel mouths: each carries the picture's 128 write bits (its two banks hold different
+       halves of a beat), 64 selected read bits and about 20 address, enable and scan nets, about 212 nets through a
+       mouth of about 70 um, some 103% of its tracks before any local wiring.
+     - serious
+     - Each channel is fenced for its own registers, clock gates and half select during global placement, so that
+       nothing else uses the mouth; the channel's registers are stitched into the scan chains along it; the north pins
+       close up over the center column. At global route the tightest edge is 92%, with every edge over the adjusted
+       capacity on free tracks, and detailed routing leaves no marker. The channels were not widened.
+     - runs 85 to 88 and 91, ``make m512-check-floorplan``
+   * - 97
+     - With the base's pin spread on the derivative's die, all of ``cur`` stands over the west field and all of ``bgo``
+       over the east one, and a ``bgo`` FIFO placed below the east field is 530 um or more from its pins behind a macro
+       pair.
+     - serious
+     - The north pins close up over the center column at 1.44 um, no cell stands in the strip over the fields, and the
+       plan's sentence on the FIFO is corrected.
+     - runs 86, 87 and 90, ``make m512-check-floorplan`` (pins over the center, strip free)
+   * - 98
+     - A hold from a slow ``dec`` stream could fall between the two halves of a beat already read, and either lose
+       its pixels 8 to 15 or need ``A_DOUT`` to hold for a later cycle.
+     - serious
+     - The plan now states what the RTL does: a hold acts only at a read's issue, and an issued read always runs to
+       the end of its second half, since nothing behind the read registers stops. The ingest asserts that no beat
+       reaches the read registers while a first half is in the lanes.
+     - ``test=dec_stalls``, ``test=bgo_stalls``, the assertions in the ingest and at the top
+   * - 99
+     - A ``bgo`` sink that takes a beat every second cycle needs 516 cycles for a CTU's 258 beats and holds the array.
+     - minor
+     - The plan states that the sink must take 258 beats in 513 cycles.
+     - arithmetic; ``test=bgo_stalls`` at 88%
+   * - 100
+     - The plan expected the derivative to draw less than the base at 588 cycles, but a 512x64 access costs 26 to 39%
+       more than a 256x64 one; and it called the clock gates the base's although the read registers and FIFO halves
+       have new ones, which need ``scan_en`` as their test enable.
+     - minor
+     - The plan is restated. The derivative draws 79.54 mW at 588 cycles against the base's 65.6 mW, and every new
+       gate takes ``scan_en``.
+     - run 91, ``make sram-power``, ``make m512-check-layout`` (clock gates on ``scan_en``), ``make m512-scan-sim``
+   * - 101
+     - The interface specification gave the base's rates only, and the plan said that a beat not yet written by all
+       three pictures holds all three streams, which would stop a stream from running ahead.
+     - minor
+     - The interface specification has a section on the derivative's rates; the plan says that condition holds only
+       the reads.
+     - bench ``test=workload`` (513 cycles), ``test=bgi_ahead``
+   * - 102
+     - Figures of the plan: input setup of the 512x64 given as 0.15 to 0.3 ns (0.16 to 0.56 ns), hold given at the slow
+       corner, the estimated cell area, the wire from the read registers to the lanes, and the first read after reset.
+     - minor
+     - Corrected.
+     - none needed
+   * - 103
+     - The base's global placement put lane cells and ``prv`` input registers in the derivative's channels, and the
+       ``cur`` data for the lanes beside the ``prv`` channel ran down the west die edge (130% there).
+     - minor
+     - The channels are fenced for their own cells.
+     - runs 85 and 86
+   * - 104
+     - Moving the ``prv`` pair under ``bgi`` in the east field left ``cur`` alone on the west side of the array, which
+       missed setup at placement by 0.317 ns.
+     - minor
+     - The west field keeps ``cur`` and ``prv``.
+     - run 89
+   * - 105
+     - Three mutants of the derivative survive the locked bench: a read register left unreset, which can't be seen at
+       the ports; ``bank_valid_q`` left unreset, which shows only after a reset with the clock stopped in the middle
+       of a read and an exit in test mode; and a write condition of the base's command decoder.
+     - minor
+     - None; the bench is locked in this job apart from its throughput bound. The reset check misses the same
+       registers, since they reload from reset logic at every edge.
+     - not covered
+   * - 106
+     - The picture macros' clocks arrive 0.14 to 0.21 ns ahead of their read registers, over the base's 0.15 ns
+       limit, because the read registers stand behind clock gates.
+     - minor
+     - Kept, since the advance helps the read and the hold at the macro inputs. The clock check holds each bank to
+       0 to 0.40 ns at the slow corner and at least 0.03 ns at the fast corner, from the worst hold at ``A_DIN``.
+     - ``make m512-check-clock``
+   * - 107
+     - The picture buffer's assertion that no write meets a read was written as a plain condition, which fails at
+       the edges before reset in the four-state reset check.
+     - minor
+     - Written as an implication, which holds while its inputs are unknown.
+     - ``make m512-reset-xcheck``

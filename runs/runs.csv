@@ -83,3 +83,10 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 82,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"signoff --record of sultana_mdu_fast at cf3b1a5: SIGNOFF PASS, 30 passed; 164.91 mW, drop 0.12%"
 83,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"make signoff in a clean clone of d073d61, 77 minutes: SIGNOFF PASS on base, ECO, compact, low-power revision and speed grade, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; figures as recorded; the five earlier layouts equal to release 1.4 by make layout-digest and make lp-layout-digest, the speed grade's equal to run 81's (figures of the speed grade)"
 84,speed_grade.rst,6_1_final,0.153,0,0.124,0,0,784120,50.9,"make release in a second clean clone of d073d61, 59 minutes: SIGNOFF PASS under the release bars on base, ECO, compact, low-power revision and speed grade, 31 checks each; no release run for the compact ECO revision; every own check passes"
+85,memory_derivative.rst,5_1_global_route,0.50,0,0.06,1407,,,45.1,"sultana_mdu_m512 floorplan: cur and prv channels west, bgi east, channels 69.48 um, pins spread, base global placement; placed +0.475; 130% at the west die edge"
+86,memory_derivative.rst,5_1_global_route,0.20,0,0.12,,,,45.1,"85 with the channels fenced for their registers; 0.7% of the die over 100%; 99 bgo output buffers over or below the east field"
+87,memory_derivative.rst,5_1_global_route,1.03,0,0.15,751,,,45.1,"86 with the north pins closed up at 1.44 um over the centre and no cell over the fields; all edges with free tracks, 102% at the cur mouth"
+88,memory_derivative.rst,5_1_global_route,0.99,0,0.11,121,,,45.1,"87 with each channel's registers stitched along it; placed +0.069; tightest edge 92%; kept (commit 4368d67)"
+89,memory_derivative.rst,5_1_global_route,0.91,0,0.15,416,,,45.1,"88 with prv under bgi in the east field; placed -0.317 at the array; worse on every figure"
+90,memory_derivative.rst,5_1_global_route,0.98,0,0.13,377,,,45.1,"88 with the pins spread at 4.80 um; 67 port cells stranded below or over a field"
+91,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"sultana_mdu_m512 at 4368d67 by sign-off: 29 checks pass, record missing; 90.23 mW at 513 cycles, 79.54 mW at 588; drop 0.095%; views within 14.1 ps"
