@@ -2,7 +2,8 @@ Sultana-MDU integration notes
 =============================
 
 Sultana-MDU is delivered as a hard block for flat placement in the encoder's top level, in two revisions, in a
-compact derivative with a smaller outline and in a low-power revision of the base (see their own sections). The base
+compact derivative with a smaller outline, in a low-power revision of the base, in a 150 MHz speed grade and in a
+memory derivative on 512-word SRAMs (see their own sections). The base
 revision (``sultana_mdu``) is the frozen design. The ECO revision (``sultana_mdu_eco``) adds the two functional changes
 of the ECO note by a scripted change of the routed base, and its cell is still called ``sultana_mdu``. Both have the
 same outline, pins, power grid and clock tree, so the chip can place either in the same spot. The ports and their
@@ -743,6 +744,147 @@ What differs at the boundary:
 
 The views of both modes at three corners are written from the grade's final layout, and every port of them is within
 26 ps of the block, and within 20 ps but ``prv_data[45]`` (run 81, ``make views-fast views-check-fast``).
+
+Memory derivative
+-----------------
+
+The memory derivative (``sultana_mdu_m512``) has the base's function, ports, formats, modes, clocks and port budgets,
+with six 512x64 SRAMs for the pictures and eight difference-array lanes. Its cell is still called ``sultana_mdu``. It
+has its own RTL units in ``rtl/m512/``, synthesis, floorplan, clock tree, placement and routing, and carries neither
+ECO. The interface specification, section Memory derivative, gives its rates at the ports.
+
+The die is 2568.00 by 1296.54 um (3,329,515 um2, 85% of the base's), 2:1 with the long edges north and south. Every
+signal pin is a Metal4 rectangle of 0.2 by 0.72 um on the die edge, in the base's order, but the north pins close up
+over the center column between the two macro fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east
+     - Count
+     - x of the pin centres (um)
+     - Pitch
+   * - north
+     - ``cur_data[0]`` to ``[127]``, ``cur_valid``, ``cur_ready``
+     - 130
+     - 910.08 to 1095.84
+     - 1.44 um
+   * - north
+     - ``prv_data[0]`` to ``[127]``, ``prv_valid``, ``prv_ready``
+     - 130
+     - 1097.28 to 1283.04
+     - 1.44 um
+   * - north
+     - ``bgi_data[0]`` to ``[127]``, ``bgi_valid``, ``bgi_ready``
+     - 130
+     - 1284.48 to 1470.24
+     - 1.44 um
+   * - north
+     - ``bgo_data[0]`` to ``[127]``, ``bgo_valid``, ``bgo_ready``
+     - 130
+     - 1471.68 to 1657.44
+     - 1.44 um
+   * - south
+     - as the base
+     - 96
+     - 828.00 to 1740.00
+     - 9.6 um, on the track grid
+
+The north pins take every third Metal4 track, so the fetch engine's wiring must come down on Metal4 (or change layer
+above the pins) at that pitch. The supply pins are TopMetal1 straps the full height of the die, 2.2 um wide and
+75.6 um apart per net: 33 ``VDD`` straps with west edges from 65.68 to 2484.88 um and 34 ``VSS`` straps from 27.88 to
+2522.68 um. Metal5 straps and the layers are as the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Memory derivative
+   * - cycles per CTU, all streams valid, both output readies high
+     - 258
+     - 513, within the 514 that eight lanes allow (run 92)
+   * - input beats a cycle on each stream in steady state
+     - 1
+     - 1/2; a stream's ``ready`` is low in the cycles in which its SRAMs are read
+   * - last data beat to last record, worst CTU
+     - 95 cycles
+     - 97 cycles (run 92)
+   * - worst setup slack, slow corner
+     - +1.153 ns
+     - +0.438 ns (run 92)
+   * - worst hold slack, fast corner
+     - +0.032 ns
+     - +0.047 ns (run 92)
+   * - power, CTUs back to back (258 and 513 cycles)
+     - 131.0 mW
+     - 90.2 mW (run 92)
+   * - power at the application's rate (588 cycles)
+     - 65.6 mW
+     - 79.5 mW (run 91)
+   * - SRAMs at 588 cycles, sign-off's estimate and from the pin states
+     - 18.2 and 39.3 mW
+     - 35.0 and 47.9 mW (run 91)
+   * - static drop at the back-to-back power, with ideal supplies at the pins
+     - 0.11% on VSS, 0.09% on VDD
+     - 0.095% on VSS, 0.088% on VDD (run 92)
+   * - register clock insertion delay, mean, slow and fast corner
+     - 1.297 and 0.577 ns
+     - 1.292 and 0.578 ns (run 92 layout, ``make m512-check-clock``)
+   * - port registers' farthest offset from the mean arrival, slow corner
+     - 0.078 ns
+     - 0.110 ns (``make m512-port-clock``)
+   * - scan chains
+     - 8 of 910 or 911 flops
+     - 8 of 871 or 872 flops
+
+Worst slack at each port group in mode ``func``, setup at the slow corner and hold at the fast one, from sign-off's
+timing of the final layout (run 92):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup
+     - Hold
+   * - ``cur``, ``prv``, ``bgi`` inputs and ``bgo_ready``
+     - +1.249 ns
+     - +0.098 ns
+   * - ``bgo`` outputs and the input readies
+     - +1.289 ns
+     - +0.216 ns
+   * - ``cmd_data``, ``cmd_valid``
+     - +1.366 ns
+     - +0.124 ns
+   * - ``cmd_ready``
+     - +3.109 ns
+     - +0.211 ns
+   * - ``dec_ready``
+     - +1.306 ns
+     - +0.169 ns
+   * - ``dec_data``, ``dec_valid``
+     - +2.681 ns
+     - +0.191 ns
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+     - +4.377 ns
+     - +0.142 ns
+   * - ``scan_out``
+     - +4.392 ns
+     - +0.194 ns
+
+What differs at the boundary:
+
+- The streams' rates. A CTU takes 513 cycles, so the fetch engine sends each input stream's beats at about half the
+  base's rate, and the ``bgo`` sink must take 258 beats in 513 cycles to keep the block going. The latency bound is
+  the base's.
+- The die, the north pin positions and the supply straps above.
+- Power. With CTUs back to back the derivative draws less, since it takes a CTU every 513 cycles. At the
+  application's rate it draws 79.5 mW against the base's 65.6 mW, since a 512x64 access costs more than a 256x64
+  one. The current at 1.2 V and 588 cycles per CTU is about 66 mA, against the base's 55 mA.
+
+The views of both modes at three corners are written from the derivative's final layout with its own SRAM views, and
+every port of them is within 14.1 ps of the block (run 91, ``make views-m512 views-check-m512``).
 
 Estimates and what was not checked
 ----------------------------------

@@ -172,3 +172,45 @@ so mutant 8 can't be seen at the ports. ``bank_valid_q`` reloads from a reset re
 shows only if a reset with the clock stopped catches a read in flight and the block then leaves reset in test mode,
 which the locked cases do not show. The bench is locked in this job apart from its throughput bound, so no test was
 added.
+
+Run 92: own checks and the recorded sign-off
+--------------------------------------------
+
+The picture buffer's assertion that no write meets a read was first written as a plain condition, which failed at the
+two edges before reset in the four-state reset check. As an implication it holds while its inputs are unknown
+(commit b04d08a). The netlist and the layout came out the same (DEF 4ece9067, netlist f30ccb38, GDS 9e6b7089).
+``make m512-own-checks`` then passed on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan, placed and final
+     - core 2547.84 x 1273.86 um, 2:1, 45.1% at the floorplan; three channels R0 over MX, 69.48 um, 130 registers
+       inside each; north pins 909.98 to 1657.34 um inside the center column; no cell over the fields; 8 chains of
+       871 or 872 flops
+   * - outline
+     - 26,422 cells and seven macros at 45% give 337 rows and 5,308 sites, as laid out; die and aspect within limits
+   * - Metal5 grid
+     - 42 ``VDD`` and 43 ``VSS`` straps, 1.40 um at 30.24 um; every one of the 1,256 macro supply pin shapes has a via
+   * - clock
+     - skew 0.199 ns slow, 0.079 ns fast; banks 0.140 to 0.208 ns ahead of their read registers at the slow corner,
+       0.073 to 0.096 ns at the fast one, neighbor SRAM 0.120 and 0.051 ns
+   * - port clocks
+     - farthest port register 0.110 ns from the mean at the slow corner, 30 clock gates
+   * - reset, scan, SRAM read
+     - pass on the RTL and the synthesized netlist; 256 bits through each chain of the final netlist; 7 macros read,
+       none off a rising edge
+
+Each check has a planted fault in the sign-off configuration, and sign-off saw all seven fail. The recorded sign-off
+(``signoff run signoff/sultana_mdu_m512.toml --record``) gave::
+
+    PASS  faults       7 of 7 items passed, 14 s
+    figures: bench_ctu_cycles=513 bench_lanes=8 bench_latency_cycles=97 synth_cells=26422 die_area_um2=3.3295e+06
+    ... power_mw=90.23 ... setup_slack_ns=0.43783 hold_slack_ns=0.046631 ... ctu_cycles_over_plan=1 core_aspect=2.0001
+    SIGNOFF PASS sultana_mdu_m512: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Mutants: 29 of 30 caught, control 18 of 20. Sign-off's RTL comparison rests 28 of 22,895 compare points, in the
+array's half-beat sums, on 20,000 random cycles rather than a proof; ``make m512-equivalence`` proves the placed
+netlist equal to the RTL.

@@ -90,3 +90,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 89,memory_derivative.rst,5_1_global_route,0.91,0,0.15,416,,,45.1,"88 with prv under bgi in the east field; placed -0.317 at the array; worse on every figure"
 90,memory_derivative.rst,5_1_global_route,0.98,0,0.13,377,,,45.1,"88 with the pins spread at 4.80 um; 67 port cells stranded below or over a field"
 91,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"sultana_mdu_m512 at 4368d67 by sign-off: 29 checks pass, record missing; 90.23 mW at 513 cycles, 79.54 mW at 588; drop 0.095%; views within 14.1 ps"
+92,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"signoff --record of sultana_mdu_m512 at 935e274: SIGNOFF PASS, 30 passed, faults 7 of 7; own checks pass; mutants 29 of 30, control 18 of 20; drop 0.095%"

@@ -97,3 +97,20 @@ sultana_mdu_lp,setup_slack_ns,1.01005
 sultana_mdu_lp,synth_cells,22616
 sultana_mdu_lp,timed_endpoints,53445
 sultana_mdu_lp,wire_length_um,3.06551e+06
+sultana_mdu_m512,bench_ctu_cycles,513
+sultana_mdu_m512,bench_lanes,8
+sultana_mdu_m512,bench_latency_cycles,97
+sultana_mdu_m512,cell_area_um2,695594
+sultana_mdu_m512,core_area_um2,3.24559e+06
+sultana_mdu_m512,core_aspect,2.00009
+sultana_mdu_m512,ctu_cycles_over_plan,1
+sultana_mdu_m512,die_area_um2,3.32951e+06
+sultana_mdu_m512,excepted_endpoints,0
+sultana_mdu_m512,exceptions,3
+sultana_mdu_m512,hold_slack_ns,0.046631
+sultana_mdu_m512,period_ns,8.333
+sultana_mdu_m512,power_mw,90.2296
+sultana_mdu_m512,setup_slack_ns,0.437829
+sultana_mdu_m512,synth_cells,26422
+sultana_mdu_m512,timed_endpoints,50245
+sultana_mdu_m512,wire_length_um,2.41156e+06
