@@ -1430,6 +1430,18 @@ The run records give each floorplan that was judged, at placement and at global 
 congestion. Moving the ``prv`` pair into the east field, under ``bgi``, was worse on every figure: both east mouths
 then fed the east side of the array while ``cur`` came alone from the west, and the array missed setup at placement.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built as the base's, with the spare-leaf subtree of six sinks. The read registers stand behind their
+clock gates and the macros' clock pins don't, so every picture macro's clock comes 0.14 to 0.21 ns ahead of its read
+registers at the slow corner, over the base's limit of 0.15 ns. The advance helps the read and the hold at the
+macros' inputs and costs setup there, where 3.17 ns are left, so it is kept. Hold bounds it from below: the worst
+hold, at ``A_DIN`` of a ``prv`` bank, has 0.047 ns at an advance of 0.077 ns at the fast corner. The clock check
+therefore holds each bank to 0 to 0.40 ns ahead at the slow corner and at least 0.03 ns ahead at the fast one, and
+the neighbor SRAM to 0 to 0.40 ns ahead. An advance past 0.40 ns would mean a macro clock taken from higher up the
+tree than planned.
+
 Power
 ~~~~~
 
