@@ -1402,8 +1402,9 @@ about 2.56 by 1.28 mm and a die of about 2.58 by 1.30 mm (3.35 mm2), 95% of the 
 limit, 347 rows, would hold 0.60 mm2 of cells. The floorplan script computes the outline from the netlist, as for the
 base.
 
-The first synthesis of the derivative's RTL gave 26,429 cells of 0.517 mm2, 6% under the estimate of 28,000. The base's
-RTL gives 29,974 under the same settings, so the changed units came out 3,545 cells smaller, where the estimate had
+The first synthesis of the derivative's RTL gave 26,422 cells of 0.517 mm2 besides the seven macros, 6% under the
+estimate of 28,000. The base's RTL gives 29,974 under the same settings, so the changed units came out 3,552 cells
+smaller, where the estimate had
 taken about a third of the array's 4,600. The estimate is corrected to the synthesized figure. With that netlist
 the core is 2547.84 x 1273.86 um (337 rows, 2:1) at 45.1%, in a die of 2568.00 x 1296.54 um (3,329,515 um2, 94.4% of
 the limit).

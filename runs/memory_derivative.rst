@@ -12,8 +12,8 @@ the floorplan. These runs judged its floorplans at placement and global route an
 Run 85 to 90: floorplans
 ------------------------
 
-The first synthesis of the RTL at commit 44febba gave 26,429 cells, 517,255 um2, and the floorplan script a core of
-2547.84 x 1273.86 um (337 rows) at 45.1%, in a die of 2568.00 x 1296.54 um (3,329,515 um2, aspect 2.000). Every
+The first synthesis of the RTL at commit 44febba gave 26,422 cells and seven macros, 517,255 um2 of cells, and the
+floorplan script a core of 2547.84 x 1273.86 um (337 rows) at 45.1%, in a die of 2568.00 x 1296.54 um (3,329,515 um2, aspect 2.000). Every
 floorplan below has that outline. Each was judged at placement by the project's endpoint table, at the slow corner with
 scan flops, clock gates, 5% OCV and the uncertainty in, and then at global route with its congestion map. The
 settings of runs 85 to 87, 89 and 90 were trials and were not committed. Run 88 is the floorplan of commit 4368d67.
