@@ -73,3 +73,32 @@ on a Liberty state that no power group or two groups cover, and on a run at anot
 
 Not covered: the pin states come from a zero-delay RTL run, not the netlist, and have no ``A_DOUT`` net switching; both
 figures rest on the SRAMs' typical-only Liberty.
+
+Run 91: the memory derivative
+-----------------------------
+
+The same measure on ``sultana_mdu_m512``'s RTL and final layout, with its six 512x64 banks, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles per CTU
+     - Banks, sign-off
+     - Banks, pin states
+     - Neighbor SRAM, sign-off
+     - Neighbor SRAM, pin states
+   * - 513, sign-off's workload
+     - 43.60
+     - 54.35
+     - 0.10
+     - 0.10
+   * - 588
+     - 34.93
+     - 47.83
+     - 0.10
+     - 0.09
+
+Each 512x64 bank reads and writes 256 times a CTU, twice as often as a 256x64 bank, at 68.9 pJ a read and 80.0 pJ a
+write against 49.6 and 63.4 pJ. The six banks thus take 229 nJ a CTU against the twelve banks' 174 nJ, 32% more. A
+bank is read or written in 86% of the cycles at 588 cycles per CTU, so sign-off's product of the duties comes closer
+to the pin states here than in the base, where the banks were enabled in 44% of the cycles.
