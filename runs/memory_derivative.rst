@@ -214,3 +214,15 @@ Each check has a planted fault in the sign-off configuration, and sign-off saw a
 Mutants: 29 of 30 caught, control 18 of 20. Sign-off's RTL comparison rests 28 of 22,895 compare points, in the
 array's half-beat sums, on 20,000 random cycles rather than a proof; ``make m512-equivalence`` proves the placed
 netlist equal to the RTL.
+
+Runs 93 and 94: the whole sign-off from clean clones
+----------------------------------------------------
+
+``make signoff`` in a clean clone of commit b2ee267 rebuilt all seven configurations from the RTL to the GDS in 69
+minutes. It gave SIGNOFF PASS on the base, the ECO revision, the compact, the low-power revision, the speed grade and
+the memory derivative, and SIGNOFF OPEN on the compact ECO revision with its one pending row; every own check passed.
+The final DEF, netlist and GDS of the six earlier configurations equal release 1.5's (``make layout-digest``, ``make
+lp-layout-digest``, ``make fast-layout-digest``), and the memory derivative's equal run 92's. ``make release`` in a
+second clean clone of the same commit passed the release bars on the six that pass, 31 checks each, in 56 minutes.
+The testbench differs from release 1.5's in one line, its throughput bound, now ``4096.0 / LANES + 2.0``, which is
+258 at the earlier configurations' 16 lanes (``git diff a9c98de -- tb/sultana_mdu_tb.sv``).
