@@ -1454,3 +1454,185 @@ smaller array does not make up. Sign-off's workload runs CTUs back to back, one 
 the SRAMs' share both ways, against the base's. The clock gating follows the base's rules, with new gates on the read
 registers and on each half of a FIFO entry, each with ``scan_en`` as its test enable. The scan chains and the clock
 tree's structure are the base's.
+
+Integration trial
+-----------------
+
+Requirements
+~~~~~~~~~~~~
+
+``sultana_mdu_trial`` hardens the released base in a top of the chip's kind, beside the boundary registers of its two
+neighbors, so that what the chip will find at the block's edge is found before the hand-off. The block is instance
+``u_mdu`` of ``sultana_mdu`` and is not changed: the top reads the release's GDS, abstract, Liberty, netlist and
+parasitics, and the thirteen SRAMs are macros at both levels. The top's own cells, about 3,000, are the neighbors'
+stream and record registers with their controls, within a limit of 6,000. Clocks and modes are the block's. Every top
+port has 30% of its mode's period, signals stay on Metal1 to Metal5, and the top's grid reaches TopMetal2, which the
+chip owns. The drop limit is 3% over both levels.
+
+The top's ports carry the block's names. The streams keep their prefixes and widths. ``clk``, ``rst_n``,
+``test_mode`` and ``scan_en`` are shared, and ``scan_in`` and ``scan_out`` grow to ten bits: bits 0 to 7 are the
+block's chains, brought straight out, and bits 8 and 9 the top's own.
+
+Neighbors
+~~~~~~~~~
+
+The fetch engine's boundary is modeled by four stream stages in a strip north of the block, one for each of the
+``cur``, ``prv`` and ``bgi`` outputs and one for the ``bgo`` input. Motion search's boundary is two stages in a strip
+far to the south, one driving ``cmd`` and one taking ``dec``. Each stage is a two-entry register slice (a main
+register that drives the far side and a skid register behind it), so a beat moves on every cycle in both directions
+while every signal that crosses the boundary leaves a register:
+
+- the main register's data and valid drive the block's input pins, or take the block's output pins;
+- the stage's ready toward its source is a register that is high while the skid register is empty;
+- a beat that arrives while the main register is full and stalled goes to the skid register.
+
+The interface's rules then hold on both sides of every stage: valid and data hold until the beat moves, and ready
+never depends on valid in the same cycle. A stage adds one cycle to its stream and holds at most two beats. The stages
+leave reset through their own two-flop synchronizer, an instance of the block's ``mdu_reset_sync``, at the edge at which
+the block's logic leaves it, and their readies rise one edge later, as ``cmd_ready`` does.
+
+The block's budgets count from its mean clock arrival at its registers, so a neighbor clocked at that arrival has the
+whole budget for its clock-to-output and wire, or for its wire, logic and setup. Estimates at the slow corner, with a
+clock-to-output of 0.45 ns, a mux and setup of 0.40 ns and repeated wire at about 0.5 ns a millimetre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Boundary
+     - Budget
+     - Neighbor's own part
+     - Wire the budget leaves
+     - Distance placed
+     - Budget used
+   * - ``cur``, ``prv``, ``bgi`` data and valid, ``bgo_ready`` in
+     - 3.3 ns
+     - 0.45 ns clock to output
+     - 2.85 ns
+     - 20 to 100 um
+     - about 0.5 ns
+   * - readies and ``bgo`` data out
+     - 3.3 ns
+     - 0.40 ns (data), 0.9 ns (readies, which steer 258 flops)
+     - 2.4 to 2.9 ns
+     - 20 to 100 um
+     - 0.5 to 1.0 ns
+   * - ``cmd_data``, ``cmd_valid`` in
+     - 4.2 ns
+     - 0.45 ns
+     - 3.75 ns
+     - 1,000 um
+     - about 0.95 ns
+   * - ``cmd_ready`` out
+     - 4.2 ns
+     - 0.75 ns (steers 66 flops)
+     - 3.45 ns
+     - 1,000 um
+     - about 1.25 ns
+   * - ``dec_data``, ``dec_valid`` out
+     - 4.5 ns
+     - 0.40 ns
+     - 4.1 ns
+     - 1,000 um
+     - about 0.9 ns
+   * - ``dec_ready`` in
+     - 4.5 ns
+     - 0.45 ns
+     - 4.05 ns
+     - 1,000 um
+     - about 0.95 ns
+
+The north budgets describe a neighbor that abuts the block, so the fetch strip stands directly over the north pins,
+in the fetch engine's port order, each stage over its own pins. The south budgets leave 3.5 to 4 ns of wire, about 7
+mm, far more than a trial's die can hold. The motion search strip stands 1,000 um south of the block, which uses about
+a quarter of each south budget and shows whether the repeated wire behaves as estimated. The run record gives each
+boundary's used budget from the routed layout.
+
+Floorplan
+~~~~~~~~~
+
+The block is placed in R0, so its north pins face the fetch strip and its south pins the motion search strip. The die
+adds to the block's 2787.36 x 1406.16 um a margin of about 60 um to the west and east, which carries the clock and the
+repeaters around the block, a north strip of about 120 um and, to the south, the 1,000 um gap and a strip of about 120
+um. That is a die of about 2.91 by 2.65 mm (7.7 mm2). The top's north ports stand over the block's north pins at the
+same x and pitch, and its south ports in the motion search strip's order at the die's south edge, with the clock,
+reset and test ports in the middle.
+
+Rows cover the die outside the block and a halo of 10 um around it, so that repeaters can stand in the gap. During
+global placement the fetch stages are fenced into the north strip and motion search's into the south strip, so that
+the gap holds only repeaters and clock buffers. The floorplan is judged at placement and at global route by its
+picture, congestion map and boundary slacks.
+
+Clock
+~~~~~
+
+One tree runs from ``clk`` to the neighbors' registers and to the block's ``clk`` pin. The block's own tree gives its
+port registers a latency ``L`` from its ``clk`` pin, which the block's final netlist and sign-off's parasitics give per
+corner (the integration notes give 1.274 to 1.342 ns by port group at the slow corner, counted from the block's port).
+The target for every neighbor register is
+
+    ``T = a(u_mdu/clk) + L``
+
+at each corner, where ``a`` is the arrival at the block's pin. The block's pin is fed early, from near the root, and
+the neighbors' subtrees are built to the target: the tree builder balances the neighbors' registers among
+themselves, and the stem to the block's pin takes the delay that brings ``T`` onto their mean. Windows:
+
+- slow corner: the neighbors' mean within 0.10 ns of ``T``, and each register within 0.15 ns;
+- fast corner: the neighbors' mean from 0.08 ns before ``T`` to 0.05 ns after it, and each register within 0.10 ns.
+
+The fast window is asymmetric because a late neighbor takes hold margin from the block's inputs, whose hold at the
+block's own budgets is 0.113 ns, while an early one takes it from the block's outputs, which have 0.291 ns. The
+project's clock script measures both corners flat, with the block's netlist and parasitics under ``u_mdu``.
+
+Grid
+~~~~
+
+The chip's grid feeds the block from TopMetal2 straps that run east to west over it and meet every TopMetal1 strap of
+the block with TopVia2 at each crossing of the same net. We take the chip's pitch as 90 um a pair, with straps 6 um
+wide and ``VDD`` and ``VSS`` 45 um apart, which gives each of the block's 73 straps a via every 90 um along its 1,406
+um. The top's own rows have Metal1 rails, TopMetal1 straps north to south at the block's 75.6 um pitch, and the same
+TopMetal2 straps over the whole die.
+
+The block's drop is given twice: as sign-off's figure for the top, and as the project's own figure, with the block's
+final database fed only at the TopVia2 points that the top's grid places on its straps, at the power of the sustained
+workload. The block's share of the 3% was 0.5% with ideal supplies at its pins; feeding each strap every 90 um adds
+about the drop of 45 um of TopMetal1, which should be small against it.
+
+Test
+~~~~
+
+The top's registers are scan flops on two chains of the top, ``scan_in[8]`` to ``scan_out[8]`` for the fetch strip
+and ``scan_in[9]`` to ``scan_out[9]`` for motion search's, stitched by location after the first global placement. The
+block's eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` through the block's pins, with buffers only.
+``scan_en``, ``test_mode`` and ``rst_n`` come from top ports and reach both the block and the top's registers. Shift
+runs at 30 MHz. The top's synchronizer is bypassed in test mode, as the block's is.
+
+Bench
+~~~~~
+
+The locked bench instantiates ``sultana_mdu`` with eight-bit scan ports and holds the block's own cycle rules, so it
+can't be compiled against the top unchanged. The top's bench is generated from it by a script that checks the locked
+file's hash and makes a short list of exact substitutions, each with its reason: the module and instance type, the scan
+port widths, and the bounds that a stage in front of each stream changes (two more beats held ahead of a CTU, and
+readies that do not wait for a header, since the fetch stage takes beats before the block does). Everything else,
+the cases, the model comparison, the stalls and the measurements, is the locked bench's code. Cycles per CTU and
+latency are measured at the top's ports. Each stage adds one cycle, so the latency should be the block's plus two,
+97 cycles, and a CTU should still take 258 cycles.
+
+Sign-off's mutants of the block's modules run against this bench at the top, and each must be caught there as it is
+by the block's bench.
+
+Flat timing
+~~~~~~~~~~~
+
+The top is timed in two ways at both corners and in both modes:
+
+- by the block's Liberty view, as sign-off times it and as the chip would at first;
+- flat, with the top's final netlist linked to the block's, and each level's parasitics read, the block's under
+  ``u_mdu``.
+
+The project's script reports setup and hold for each boundary path class (the four north inputs, the north outputs,
+``cmd`` in, ``cmd_ready`` out, ``dec`` out, ``dec_ready`` in, and the top's ports into the block) both ways, and fails
+when a class's slack differs by more than 0.08 ns. The views were held within 14.1 ps of the block at its own budgets,
+and the one known larger error is ``bgo_ready``, whose 0.24 pF of internal wire the view lumps at its pin, 55 ps at
+the slow corner. A difference past 0.08 ns would mean an error in the views that the chip would carry. Flat timing
+also counts the block's internal paths under the top's real clock, so setup and hold must be met flat as well.
