@@ -58,6 +58,7 @@
   "spec": "doc/interface.rst",
   "model": "model/sultana_mdu.py",
   "macros": [
+    "sultana_mdu",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist"
   ],
