@@ -1572,15 +1572,21 @@ The target for every neighbor register is
 
     ``T = a(u_mdu/clk) + L``
 
-at each corner, where ``a`` is the arrival at the block's pin. The block's pin is fed early, from near the root, and
+at each corner, where ``a`` is the arrival at the block's pin and ``L`` the mean latency from that pin to the block's
+port registers (those whose data comes from a stream port or reaches one), measured flat with sign-off's parasitics.
+The block's budgets count from its mean over all registers, 1.412 ns at the slow corner and 0.634 ns at the fast one
+by sign-off's parasitics, which the run record sets beside ``L``. The block's pin is fed early, from near the root, and
 the neighbors' subtrees are built to the target: the tree builder balances the neighbors' registers among
 themselves, and the stem to the block's pin takes the delay that brings ``T`` onto their mean. Windows:
 
-- slow corner: the neighbors' mean within 0.10 ns of ``T``, and each register within 0.15 ns;
-- fast corner: the neighbors' mean from 0.08 ns before ``T`` to 0.05 ns after it, and each register within 0.10 ns.
+- slow corner: the neighbors' mean within 0.10 ns of ``T``, and each register within 0.15 ns of ``T``;
+- fast corner: the neighbors' mean from 0.05 ns before ``T`` to 0.08 ns after it, and each register within 0.10 ns
+  of ``T``.
 
-The fast window is asymmetric because a late neighbor takes hold margin from the block's inputs, whose hold at the
-block's own budgets is 0.113 ns, while an early one takes it from the block's outputs, which have 0.291 ns. The
+The fast window is asymmetric because an early neighbor launches into the block's inputs sooner and takes hold
+margin from them, while a late one captures the block's outputs later and takes it from those. With a drive-1
+register at ``T`` the view gives the inputs about 0.32 ns of hold at the fast corner and the outputs 0.27 to 0.40 ns,
+before the top's own clock variation on the stems that the neighbors and the block's pin do not share. The
 project's clock script measures both corners flat, with the block's netlist and parasitics under ``u_mdu``.
 
 Grid
@@ -1590,7 +1596,9 @@ The chip's grid feeds the block from TopMetal2 straps that run east to west over
 the block with TopVia2 at each crossing of the same net. We take the chip's pitch as 90 um a pair, with straps 6 um
 wide and ``VDD`` and ``VSS`` 45 um apart, which gives each of the block's 73 straps a via every 90 um along its 1,406
 um. The top's own rows have Metal1 rails, TopMetal1 straps north to south at the block's 75.6 um pitch, and the same
-TopMetal2 straps over the whole die.
+TopMetal2 straps over the whole die. The top's supply pins are the TopMetal2 straps at the west and east die edges,
+so each strap is fed from both ends. A strap over the block carries about 7 mA and drops about 6 mV (0.5%) to its
+middle, which with the block's own 0.11% stays well inside 3%.
 
 The block's drop is given twice: as sign-off's figure for the top, and as the project's own figure, with the block's
 final database fed only at the TopVia2 points that the top's grid places on its straps, at the power of the sustained
@@ -1600,8 +1608,10 @@ about the drop of 45 um of TopMetal1, which should be small against it.
 Test
 ~~~~
 
-The top's registers are scan flops on two chains of the top, ``scan_in[8]`` to ``scan_out[8]`` for the fetch strip
-and ``scan_in[9]`` to ``scan_out[9]`` for motion search's, stitched by location after the first global placement. The
+The top's registers, about 1,190, are scan flops on two chains of the top, stitched by location after the first
+global placement: ``scan_in[8]`` to ``scan_out[8]`` takes the ``cur`` and ``prv`` stages, and ``scan_in[9]`` to
+``scan_out[9]`` the ``bgi`` and ``bgo`` stages and then motion search's strip, so that neither is longer than the
+block's chains of 910 and 911. The
 block's eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` through the block's pins, with buffers only.
 ``scan_en``, ``test_mode`` and ``rst_n`` come from top ports and reach both the block and the top's registers. Shift
 runs at 30 MHz. The top's synchronizer is bypassed in test mode, as the block's is.
@@ -1611,9 +1621,10 @@ Bench
 
 The locked bench instantiates ``sultana_mdu`` with eight-bit scan ports and holds the block's own cycle rules, so it
 can't be compiled against the top unchanged. The top's bench is generated from it by a script that checks the locked
-file's hash and makes a short list of exact substitutions, each with its reason: the module and instance type, the scan
-port widths, and the bounds that a stage in front of each stream changes (two more beats held ahead of a CTU, and
-readies that do not wait for a header, since the fetch stage takes beats before the block does). Everything else,
+file's hash and makes a short list of exact substitutions, each with its reason: the bench's name, the design's type,
+the scan port widths, and the one bound that a stage in front of each stream changes, two more beats held ahead of a
+CTU. The locked bench does not check that input readies wait for a header, so the fetch stage's readies, which do not,
+need no substitution. Everything else,
 the cases, the model comparison, the stalls and the measurements, is the locked bench's code. Cycles per CTU and
 latency are measured at the top's ports. Each stage adds one cycle, so the latency should be the block's plus two,
 97 cycles, and a CTU should still take 258 cycles.
@@ -1630,7 +1641,8 @@ The top is timed in two ways at both corners and in both modes:
 - flat, with the top's final netlist linked to the block's, and each level's parasitics read, the block's under
   ``u_mdu``.
 
-The project's script reports setup and hold for each boundary path class (the four north inputs, the north outputs,
+Each level's parasitics must annotate every driver of a boundary net, since a net whose driver the top's SPEF
+does not name would lose the block's part of it without an error. The project's script reports setup and hold for each boundary path class (the four north inputs, the north outputs,
 ``cmd`` in, ``cmd_ready`` out, ``dec`` out, ``dec_ready`` in, and the top's ports into the block) both ways, and fails
 when a class's slack differs by more than 0.08 ns. The views were held within 14.1 ps of the block at its own budgets,
 and the one known larger error is ``bgo_ready``, whose 0.24 pF of internal wire the view lumps at its pin, 55 ps at
