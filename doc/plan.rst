@@ -1541,6 +1541,10 @@ clock-to-output of 0.45 ns, a mux and setup of 0.40 ns and repeated wire at abou
      - 1,000 um
      - about 0.95 ns
 
+Some of the block's input pins load their driver heavily: the view gives 0.243 pF at ``bgo_ready`` and about 0.11 pF
+at ``bgi_valid`` and ``prv_data[34]``, where a drive-1 register would take 1.49 ns from clock to output. The flow's
+repair sizes or buffers the stage registers against these loads.
+
 The north budgets describe a neighbor that abuts the block, so the fetch strip stands directly over the north pins,
 in the fetch engine's port order, each stage over its own pins. The south budgets leave 3.5 to 4 ns of wire, about 7
 mm, far more than a trial's die can hold. The motion search strip stands 1,000 um south of the block, which uses about
@@ -1559,7 +1563,8 @@ reset and test ports in the middle.
 
 Rows cover the die outside the block and a halo of 10 um around it, so that repeaters can stand in the gap. During
 global placement the fetch stages are fenced into the north strip and motion search's into the south strip, so that
-the gap holds only repeaters and clock buffers. The floorplan is judged at placement and at global route by its
+the gap holds only repeaters and clock buffers. The block's pins leave little antenna room, about 49 um of Metal4 on
+a typical input, so antenna repair runs after global route, with diodes placed near the pins. The floorplan is judged at placement and at global route by its
 picture, congestion map and boundary slacks.
 
 Clock
