@@ -127,7 +127,7 @@ test:
 # RESET AND SCAN SIMULATIONS
 # These run in the simulator in four states and fail when their netlist, the simulator or a pass line is missing.
 # The reset check takes the RTL and the synthesized netlist, the scan check the placed netlist with its chains, and
-# the SRAM read check the RTL.
+# the SRAM read check, the reset in a read and the command decoder check the RTL.
 .PHONY: reset-xcheck scan-sim
 SIMULATION_OUT := build/checks
 SYNTH_NETLIST := $(FLOW_OUT)/1_synth.v
@@ -138,9 +138,15 @@ SHIFT_PERIOD_NS := 33.333
 $(SIMULATION_OUT):
 	@mkdir -p $@
 
+# The reset check compares every register with its reset value, from the list that scripts/reset_registers.py
+# takes from the RTL or the netlist under test. Its Liberty files only name the kit cells and macros.
+RESET_LIB_FILES = $(SLOW_LIB_FILES)
+
 define reset_xcheck
 @echo "reset-xcheck on the $(1), log in $(SIMULATION_OUT)/reset_xcheck_$(1).log"
-@$(call run_simulation,$(SIMULATION_OUT)/reset_xcheck_$(1).log,reset_xcheck_tb,$(2) tb/reset_xcheck_tb.sv,+period_ns=$(FUNC_PERIOD_NS)); \
+@python3 scripts/reset_registers.py $(1) $(2) $(addprefix --lib ,$(RESET_LIB_FILES)) \
+  -o $(SIMULATION_OUT)/reset_registers_$(1)/reset_registers.svh || { echo "reset-xcheck: failed on the $(1)"; exit 1; }
+@$(call run_simulation,$(SIMULATION_OUT)/reset_xcheck_$(1).log,reset_xcheck_tb,$(2) tb/reset_xcheck_tb.sv,+incdir+$(SIMULATION_OUT)/reset_registers_$(1) +period_ns=$(FUNC_PERIOD_NS)); \
   status=$$?; grep -E '^(ERROR|INFO|RESET XCHECK)' $(SIMULATION_OUT)/reset_xcheck_$(1).log || tail -5 $(SIMULATION_OUT)/reset_xcheck_$(1).log; \
   [ $$status -eq 0 ] && grep -q '^RESET XCHECK PASS' $(SIMULATION_OUT)/reset_xcheck_$(1).log \
   || { echo "reset-xcheck: failed on the $(1)"; exit 1; }
@@ -153,10 +159,11 @@ reset-xcheck: | $(SIMULATION_OUT)
 
 scan-sim: | $(SIMULATION_OUT)
 	@test -f $(SCAN_NETLIST) || { echo "scan-sim: no netlist $(SCAN_NETLIST), run make place"; exit 1; }
-	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SIMULATION_OUT)/scan_chains.args
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SIMULATION_OUT)/scan_chains.args \
+	  --flops $(SIMULATION_OUT)/scan_flops/scan_flops.svh
 	@echo "scan-sim on $(SCAN_NETLIST), log in $(SIMULATION_OUT)/scan_sim.log"
-	@$(call run_simulation,$(SIMULATION_OUT)/scan_sim.log,scan_shift_tb,$(SCAN_NETLIST) tb/scan_shift_tb.sv,-f $(SIMULATION_OUT)/scan_chains.args +period_ns=$(SHIFT_PERIOD_NS)); \
-	  status=$$?; grep -E '^(ERROR|chain|SCAN SIM)' $(SIMULATION_OUT)/scan_sim.log || tail -5 $(SIMULATION_OUT)/scan_sim.log; \
+	@$(call run_simulation,$(SIMULATION_OUT)/scan_sim.log,scan_shift_tb,$(SCAN_NETLIST) tb/scan_shift_tb.sv,-f $(SIMULATION_OUT)/scan_chains.args +incdir+$(SIMULATION_OUT)/scan_flops +period_ns=$(SHIFT_PERIOD_NS)); \
+	  status=$$?; grep -E '^(ERROR|chain|capture|SCAN SIM)' $(SIMULATION_OUT)/scan_sim.log || tail -5 $(SIMULATION_OUT)/scan_sim.log; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN SIM PASS' $(SIMULATION_OUT)/scan_sim.log || { echo "scan-sim: failed"; exit 1; }
 
 # Twenty exits from test mode on the RTL, each from a random scan state with random values deposited in the reset
@@ -171,6 +178,32 @@ test-mode-exit: | $(SIMULATION_OUT)
 	@$(call run_simulation,$(SIMULATION_OUT)/test_mode_exit.log,test_mode_exit_tb,$(RTL_FILES) tb/test_mode_exit_tb.sv,+period_ns=$(FUNC_PERIOD_NS) $(TEST_MODE_EXIT_ARGS)); \
 	  status=$$?; grep -E '^(ERROR|INFO|TEST MODE EXIT)' $(SIMULATION_OUT)/test_mode_exit.log || tail -5 $(SIMULATION_OUT)/test_mode_exit.log; \
 	  [ $$status -eq 0 ] && grep -q '^TEST MODE EXIT PASS' $(SIMULATION_OUT)/test_mode_exit.log || { echo "test-mode-exit: failed"; exit 1; }
+
+# $(1) check and log name, $(2) bench top in tb/, $(3) design files, $(4) the bench's pass line without PASS,
+# $(5) further plusargs
+define rtl_bench
+@rm -f $(SIMULATION_OUT)/$(1).log
+@echo "$(1) on the rtl, log in $(SIMULATION_OUT)/$(1).log"
+@$(call run_simulation,$(SIMULATION_OUT)/$(1).log,$(2),$(3) tb/$(2).sv,+period_ns=$(FUNC_PERIOD_NS) $(5)); \
+  status=$$?; grep -E '^(ERROR|INFO|$(4))' $(SIMULATION_OUT)/$(1).log || tail -5 $(SIMULATION_OUT)/$(1).log; \
+  [ $$status -eq 0 ] && grep -q '^$(4) PASS' $(SIMULATION_OUT)/$(1).log || { echo "$(1): failed"; exit 1; }
+endef
+
+# A reset with the clock stopped at each of four edges of a picture buffer read, released in test mode before the
+# clock restarts, then a CTU in test mode and one after the exit from test mode, each against the same CTU after a
+# plain reset. Only in test mode does the block leave reset without an edge, so only there can a read tag that
+# kept its value reach the lanes.
+.PHONY: stopped-read-reset command-decoder
+
+stopped-read-reset: | $(SIMULATION_OUT)
+	$(call rtl_bench,stopped_read_reset,stopped_read_reset_tb,$(RTL_FILES),STOPPED READ RESET)
+
+# Every register address, written and offered without a write, against a model of the pending set and the context
+# slots, compared in every cycle.
+COMMAND_DECODER_ARGS ?= +seed=1
+
+command-decoder: | $(SIMULATION_OUT)
+	$(call rtl_bench,command_decoder,command_decoder_tb,$(RTL_FILES),COMMAND DECODER,$(COMMAND_DECODER_ARGS))
 
 # The bench runs with a checker bound into every SRAM macro. A bank clocked on the falling edge passes every
 # zero-delay test at the ports, so the checker fails any change of A_DOUT away from a rising edge of clk.
@@ -242,7 +275,8 @@ include views.mk
 # that make signoff recorded.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
-OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check
+OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check stopped-read-reset \
+  command-decoder
 
 COMPACT_ECO_SIGNOFF = signoff run signoff/sultana_mdu_compact_eco.toml -j $(THREADS) \
   --out $(SIGNOFF_OUT)/sultana_mdu_compact_eco $(SIGNOFF_FLAGS) || status=1;

@@ -6,7 +6,7 @@ M512_CHECKS := $(M512_OUT)/checks
 M512_CHECK_ENTRY := flow/m512_checks.tcl
 M512_MACRO_COUNT := 7
 M512_OWN_CHECKS := m512-check-floorplan m512-check-outline m512-check-layout m512-check-grid m512-check-clock \
-  m512-reset-xcheck m512-scan-sim m512-sram-read-check
+  m512-reset-xcheck m512-scan-sim m512-sram-read-check m512-stopped-read-reset m512-command-decoder
 
 .PHONY: m512-own-checks m512-port-clock m512-reset-xcheck-rtl m512-reset-xcheck-netlist $(M512_OWN_CHECKS)
 
@@ -95,9 +95,24 @@ m512-reset-xcheck:
 
 m512-reset-xcheck-rtl m512-reset-xcheck-netlist: private SIMULATION_OUT := $(M512_CHECKS)
 m512-reset-xcheck-rtl m512-reset-xcheck-netlist: private SIMULATION_MACROS = $(M512_MACROS)
+m512-reset-xcheck-rtl m512-reset-xcheck-netlist: private RESET_LIB_FILES = $(M512_SLOW_LIB_FILES)
 
 m512-reset-xcheck-rtl m512-reset-xcheck-netlist: m512-reset-xcheck-%: | $(M512_CHECKS)/logs
 	$(call reset_xcheck,$*,$(M512_RESET_FILES_$*))
+
+# RESET IN A READ AND COMMAND DECODER
+# The base's benches on the derivative's RTL, whose reads are two cycles apart.
+.PHONY: m512-stopped-read-reset m512-command-decoder
+M512_RTL_BENCHES := m512-stopped-read-reset m512-command-decoder
+
+$(M512_RTL_BENCHES): private SIMULATION_OUT := $(M512_CHECKS)
+$(M512_RTL_BENCHES): private SIMULATION_MACROS = $(M512_MACROS)
+
+m512-stopped-read-reset: | $(M512_CHECKS)/logs
+	$(call rtl_bench,stopped_read_reset,stopped_read_reset_tb,$(M512_RTL_FILES),STOPPED READ RESET)
+
+m512-command-decoder: | $(M512_CHECKS)/logs
+	$(call rtl_bench,command_decoder,command_decoder_tb,$(M512_RTL_FILES),COMMAND DECODER,$(COMMAND_DECODER_ARGS))
 
 # SCAN AND SRAM READ
 # Scan shift through every chain of the final netlist, and the bench with the read checker bound into all seven

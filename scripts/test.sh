@@ -27,6 +27,8 @@ step eco-bench make eco-bench ECO_BENCH_CHECKS=lock,design,bench
 step flow make place
 step reset-xcheck make reset-xcheck
 step test-mode-exit make test-mode-exit
+step stopped-read-reset make stopped-read-reset
+step command-decoder make command-decoder
 step scan-sim make scan-sim
 step equivalence make equivalence
 step early make early
@@ -52,11 +54,14 @@ step fast-floorplan make fast-check-floorplan
 step fast-outline make fast-check-outline
 step fast-equivalence make fast-equivalence
 step m512-bench make m512-bench
+step m512-stopped-read-reset make m512-stopped-read-reset
+step m512-command-decoder make m512-command-decoder
 step m512-flow make m512-place
 step m512-early make m512-early
 step m512-floorplan make m512-check-floorplan
 step m512-outline make m512-check-outline
 step m512-equivalence make m512-equivalence
+step m512-reset-xcheck make m512-reset-xcheck
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -81,3 +81,14 @@ needs = ["build/flow/3_2_detail_place.v"]
 patch = "tests/faults/bank_clock_inverted.patch"
 command = "make sram-read-check"
 says = "SRAM READ CHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/t_static0_write_inverted.patch"
+command = "make command-decoder"
+says = "COMMAND DECODER FAIL"
+
+[[fault]]
+patch = "tests/faults/scan_order_swapped.patch"
+command = "make scan-sim SCAN_NETLIST=build/flow/6_1_final.v"
+says = "SCAN SIM FAIL"
+needs = ["build/flow/6_1_final.v"]

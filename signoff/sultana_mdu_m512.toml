@@ -101,3 +101,19 @@ needs = ["build/m512/1_synth.v"]
 patch = "tests/faults/m512_bank_clock_inverted.patch"
 command = "make m512-sram-read-check"
 says = "SRAM READ CHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/m512_bank_valid_not_reset.patch"
+command = "make m512-stopped-read-reset"
+says = "STOPPED READ RESET FAIL"
+
+[[fault]]
+patch = "tests/faults/m512_cur_read_register_not_reset.patch"
+command = "make m512-reset-xcheck"
+says = "RESET XCHECK FAIL"
+needs = ["build/m512/1_synth.v"]
+
+[[fault]]
+patch = "tests/faults/t_static0_write_inverted.patch"
+command = "make m512-command-decoder"
+says = "COMMAND DECODER FAIL"

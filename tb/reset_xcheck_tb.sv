@@ -94,6 +94,34 @@ module reset_xcheck_tb;
     end
   endfunction
 
+  // REGISTERS AT RESET
+  // Every register of the block is compared with its reset value right after rst_n falls, before any edge, so
+  // that a register that only reloads from reset logic at the next edge is seen. The list comes from the RTL or
+  // the netlist under test.
+  int register_errors = 0;
+  int register_checks = 0;
+
+  function automatic void wrong_register(string when, string name, string value, string expected);
+    register_errors++;
+    fail($sformatf("%s: register %s holds %s, its reset value is %s", when, name, value, expected));
+  endfunction
+
+  function automatic void unreset_register(string when, string name, string value);
+    register_errors++;
+    fail($sformatf("%s: register %s has no reset and holds %s", when, name, value));
+  endfunction
+
+  `include "reset_registers.svh"
+
+  task automatic check_registers(string when);
+    int errors_before = register_errors;
+    check_reset_registers(when);
+    register_checks++;
+    if (register_errors == errors_before) begin
+      $display("INFO %s: %0d registers (%0d bits) at their reset values", when, RESET_REGISTERS, RESET_BITS);
+    end
+  endtask
+
   function automatic void expect_known(string when);
     if ($isunknown({cur_ready, prv_ready, bgi_ready, cmd_ready, bgo_valid, dec_valid})) begin
       fail($sformatf("%s: unknown control output, %s", when, controls_text()));
@@ -201,6 +229,7 @@ module reset_xcheck_tb;
     rst_n = 1'b0;
     #(period_ns / 8.0 * 1ns);
     expect_controls("reset asserted between edges", 1'b0);
+    check_registers("reset asserted between edges");
     offer_first_beats();
     repeat (RESET_CYCLES) begin
       @(posedge clk);
@@ -226,6 +255,7 @@ module reset_xcheck_tb;
     rst_n = 1'b0;
     #(period_ns / 8.0 * 1ns);
     expect_controls("reset asserted with the clock stopped", 1'b0);
+    check_registers("reset asserted with the clock stopped");
     offer_first_beats();
     #(STOPPED_RESET_CYCLES * period_ns * 1ns);
     rst_n = 1'b1;
@@ -241,6 +271,13 @@ module reset_xcheck_tb;
     end
     report_traffic("after the reset with the clock stopped");
 
+    $display("INFO left out: the latches of %0d clock gates, kit cells that follow their enable while clk is low",
+             CLOCK_GATES);
+    $display("INFO left out: %0d SRAM macros, which keep their contents through reset", MACROS);
+    if (register_checks != 2 || RESET_REGISTERS == 0) begin
+      fail($sformatf("registers were compared at %0d resets, %0d registers listed", register_checks,
+                     RESET_REGISTERS));
+    end
     if (errors == 0) begin
       $display("RESET XCHECK PASS");
     end else begin
