@@ -258,6 +258,9 @@ include fast.mk
 include m512.mk
 include m512_checks.mk
 
+# INTEGRATION TRIAL
+include trial_bench.mk
+
 # COPIED UNITS
 include copies.mk
 include sram_power.mk

@@ -62,6 +62,8 @@ step m512-floorplan make m512-check-floorplan
 step m512-outline make m512-check-outline
 step m512-equivalence make m512-equivalence
 step m512-reset-xcheck make m512-reset-xcheck
+step trial-bench-check make trial-bench-check
+step trial-bench make trial-bench-sim
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
