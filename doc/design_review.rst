@@ -19,7 +19,10 @@ plan's section Speed grade for the 150 MHz grade, given the requirements, the in
 protocol, the grade's constraints and flow settings and an early sign-off run of its layout, and cases 89 to 95 from
 the grade's layout runs. Cases 96 to 102 come from a review of the plan's section Memory derivative, given the
 requirements, the interface specification, the test protocol and the SRAM's Liberty and datasheet, and cases 103 to
-107 from the derivative's runs and checks.
+107 from the derivative's runs and checks. Cases 108 to 114 come from a review of the plan's section Integration trial,
+given the requirements, the interface specification, the integration notes, the block's constraints and its hand-off
+views, worked on a model top with a drive-1 neighbor register on each of the block's pins, timed by the view and
+flat.
 
 .. list-table::
    :header-rows: 1
@@ -736,3 +739,56 @@ requirements, the interface specification, the test protocol and the SRAM's Libe
      - minor
      - Written as an implication, which holds while its inputs are unknown.
      - ``make m512-reset-xcheck``
+   * - 108
+     - At the slow corner the model top's flat setup slack is lower than the view's in every port class, in 10 of 21
+       classes by more than the plan's bar of 0.08 ns, worst ``cmd_valid`` by 0.161 ns. The ``cmd_valid`` path holds 2.25
+       ns of late internal data, a 1.16 ns early capture clock and 0.35 ns of setup, an arc of 1.44 ns, where the view
+       gives 1.29 ns, close to the nominal 1.27 ns. The view's check arcs seem to lack the block's 5% derates. The views
+       check cannot see this, since it times the view at the block's own budgets, where the reference register's
+       latency cancels most of it.
+     - serious
+     - Open. To be measured on the trial's layout by the project's flat timing; a
+       confirmed difference is fixed in the views' generator and checked again by the views check.
+     - not covered yet
+   * - 109
+     - A flat run that reads the block's parasitics under ``u_mdu`` but a top SPEF that does not name a boundary
+       net's driver drops the block's part of that net without an error: ``bgo_ready`` lost 0.213 pF and came out 1.35
+       ns better than by the view.
+     - minor
+     - The plan requires every boundary driver annotated at both levels; the flat
+       timing script fails otherwise.
+     - not covered yet
+   * - 110
+     - The plan's fast clock window was the wrong way round. An early neighbor launches into the block's inputs
+       sooner and takes their hold margin, a late one captures the outputs later.
+     - minor
+     - The window is turned:
+       the neighbors' mean from 0.05 ns before the target to 0.08 ns after it, each register within 0.10 ns of the
+       target.
+     - plan; the clock check is not run yet
+   * - 111
+     - The plan cited the port registers' latencies of 1.274 to 1.342 ns as sign-off's figures from the integration
+       notes. They come from the flow's own extraction at nominal capacitance; sign-off's mean over all registers is
+       1.412 ns at the slow corner.
+     - minor
+     - The target takes the port registers' mean latency measured flat with
+       sign-off's parasitics, and the record sets it beside the all-register mean that the budgets count from.
+     - plan
+   * - 112
+     - The view gives ``bgo_ready`` 0.243 pF and ``bgi_valid`` and ``prv_data[34]`` about 0.11 pF. A drive-1 stage
+       register on ``bgo_ready`` takes 1.49 ns from clock to output at the slow corner, against the plan's 0.45 ns.
+     - minor
+     - The plan names the loads, and the flow's repair sizes or buffers the stage registers.
+     - plan; the layout is not run yet
+   * - 113
+     - The block's input pins leave about 49 um of Metal4 before the kit's antenna limit, less than the plan's 20 to
+       100 um of north wire.
+     - minor
+     - Antenna repair after global route, with diodes near the pins.
+     - plan; the layout is not run yet
+   * - 114
+     - The plan's chains would give the fetch strip's chain about 1,036 flops, 14% longer than the block's longest.
+     - minor
+     - The top's two chains are split by stream, ``cur`` and ``prv`` on one, ``bgi``, ``bgo`` and motion search's
+       strip on the other.
+     - plan; the layout is not run yet

@@ -93,3 +93,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 92,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"signoff --record of sultana_mdu_m512 at 935e274: SIGNOFF PASS, 30 passed, faults 7 of 7; own checks pass; mutants 29 of 30, control 18 of 20; drop 0.095%"
 93,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"make signoff in a clean clone of b2ee267, 69 minutes: SIGNOFF PASS on base, ECO, compact, low-power revision, speed grade and memory derivative, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; the six earlier layouts equal to release 1.5 by make layout-digest, lp-layout-digest and fast-layout-digest, the memory derivative's equal to run 92's (figures of the memory derivative)"
 94,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"make release in a second clean clone of b2ee267, 56 minutes: SIGNOFF PASS under the release bars on base, ECO, compact, low-power revision, speed grade and memory derivative, 31 checks each; no release run for the compact ECO revision; every own check passes"
+95,integration_trial.rst,bench,,,,,,,,"trial bench generated from the locked bench at f42ad77: all ten runs pass at the top's ports, 258 cycles per CTU, latency 97; sign-off bench, coverage and mutants on the top: 27 of 30, control 18 of 20"
