@@ -260,6 +260,7 @@ include m512_checks.mk
 
 # INTEGRATION TRIAL
 include trial_bench.mk
+include trial.mk
 
 # COPIED UNITS
 include copies.mk

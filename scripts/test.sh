@@ -64,6 +64,8 @@ step m512-equivalence make m512-equivalence
 step m512-reset-xcheck make m512-reset-xcheck
 step trial-bench-check make trial-bench-check
 step trial-bench make trial-bench-sim
+step trial-views make views-base
+step trial-flow make trial-place
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
