@@ -791,4 +791,4 @@ flat.
      - minor
      - The top's two chains are split by stream, ``cur`` and ``prv`` on one, ``bgi``, ``bgo`` and motion search's
        strip on the other.
-     - plan; the layout is not run yet
+     - not covered: the flow of run 96 still stitches by strip, 1,038 and 152 flops

@@ -3,7 +3,7 @@ Integration trial
 
 The top ``sultana_mdu_trial`` holds the released base as ``u_mdu`` between two-entry register stages of its
 neighbors, as the plan's section Integration trial lays out. This record holds the runs made so far. The top's layout
-has not been run yet.
+has been run to global placement only.
 
 Run 95: the top's bench
 -----------------------
@@ -56,9 +56,32 @@ caught there too. The two that are not:
 
 A stage that drops a beat when stalled (``tests/faults/trial_stage_drops_stalled_beat.patch``) fails all ten runs.
 
+Run 96: the top to global placement
+-----------------------------------
+
+The flow of commit e7e549b, run to global placement in a clean clone by the test command. Synthesis of the top's own
+RTL, with the block as a cell of its Liberty view, gives 4,638 cells, 1,190 of them registers, within the limit of
+6,000 and above the estimate of about 3,000, since every stage register is reset and each data bit has its muxes.
+
+::
+
+    FLOORPLAN die 2907.36 x 2646.00 um, block at (60.00, 1118.88), north strip 120.96 um, gap and south strip 1118.88 um
+    FLOORPLAN 520 north ports over the block's pins
+    STRIP fetch: 4044 cells
+    STRIP search: 590 cells
+    SCAN chain 8 (fetch strip): 1038 flops
+    SCAN chain 9 (search strip): 152 flops
+    worst slack max -6.87
+
+The die is 7.69 mm2. The fences hold all but three cells in their strips. The chains are still stitched by strip, so
+chain 8 has 1,038 flops, longer than the block's 911; the split by stream that review case 114 asks for is not in
+this flow yet. Setup misses by 6.87 ns after global placement, with the neighbors' registers on an ideal clock and the
+block timed by its Liberty view. The clock target is applied at the clock tree stage, which was not run at this
+commit, and the failing paths were not read, so the cause is not yet traced.
+
 Not run
 -------
 
-The top's synthesis, floorplan, placement, clock tree, routing and GDS, its sign-off, the flat timing against the
+The top's clock tree, routing and GDS, its sign-off, the flat timing against the
 Liberty view, the neighbors' clock check, the block's drop fed from TopMetal2, the pin access check and the probe
 with the memory derivative's abstract.

@@ -94,3 +94,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 93,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"make signoff in a clean clone of b2ee267, 69 minutes: SIGNOFF PASS on base, ECO, compact, low-power revision, speed grade and memory derivative, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; the six earlier layouts equal to release 1.5 by make layout-digest, lp-layout-digest and fast-layout-digest, the memory derivative's equal to run 92's (figures of the memory derivative)"
 94,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"make release in a second clean clone of b2ee267, 56 minutes: SIGNOFF PASS under the release bars on base, ECO, compact, low-power revision, speed grade and memory derivative, 31 checks each; no release run for the compact ECO revision; every own check passes"
 95,integration_trial.rst,bench,,,,,,,,"trial bench generated from the locked bench at f42ad77: all ten runs pass at the top's ports, 258 cycles per CTU, latency 97; sign-off bench, coverage and mutants on the top: 27 of 30, control 18 of 20"
+96,integration_trial.rst,3_1_global_place,-6.87,-2051.18,,,,,,"trial top to global placement at e7e549b in a clean clone: 4638 cells, 1190 registers; die 2907.36 x 2646.00 um; 4044 cells fenced north, 590 south, 3 in neither; chains 1038 and 152; neighbors on an ideal clock, cause of the setup miss not traced"
