@@ -3,12 +3,11 @@
 # neighbors' boundary registers. Only the top's own RTL is synthesized. Its layout has its own stage scripts and
 # reuses the base's scan swap, detailed placement, detailed route and final stage with the top's views.
 TRIAL_TOP := sultana_mdu_trial
-TRIAL_OUT := build/trial
+# The block's views and output folder may be named on the command line, for a probe with another revision's abstract.
+TRIAL_OUT ?= build/trial
 TRIAL_FLOW_OUT := $(TRIAL_OUT)/flow
-TRIAL_CONFIG := signoff/sultana_mdu_trial.toml
 TRIAL_RTL_FILES := rtl/mdu_reset_sync.sv rtl/trial/trial_stage.sv rtl/trial/sultana_mdu_trial.sv
 TRIAL_FUNC_SDC := constraints/trial_func.sdc
-TRIAL_SHIFT_SDC := constraints/trial_shift.sdc
 TRIAL_SETTINGS := flow/trial_settings.tcl
 TRIAL_SYNTH := $(TRIAL_FLOW_OUT)/1_synth.v
 TRIAL_PLACED := $(TRIAL_FLOW_OUT)/3_2_detail_place
@@ -16,8 +15,8 @@ TRIAL_FINAL := $(TRIAL_FLOW_OUT)/6_1_final
 
 # VIEWS
 # The block's abstract and Liberty come last, as macros do. Its SRAMs lie inside it and have no view at the top.
-BLOCK_VIEWS := build/views/sultana_mdu
-BLOCK_GDS := $(FLOW_OUT)/6_1_final.gds
+BLOCK_VIEWS ?= build/views/sultana_mdu
+BLOCK_GDS ?= $(FLOW_OUT)/6_1_final.gds
 TRIAL_LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BLOCK_VIEWS)/sultana_mdu.lef
 TRIAL_SLOW_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(BLOCK_VIEWS)/sultana_mdu_slow.lib
 TRIAL_FAST_LIB_FILES := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(BLOCK_VIEWS)/sultana_mdu_fast.lib
@@ -30,7 +29,10 @@ include tools/trial.mk
 
 .PHONY: trial-views trial-synth trial-floorplan trial-place trial-cts trial-route trial-final trial-gds trial-images
 
-trial-views:
+# The base's views are written again when they are missing or were written from another final layout, by content.
+trial-views: $(if $(filter build/views/sultana_mdu,$(BLOCK_VIEWS)),$(FINAL).gds)
+	@$(if $(filter build/views/sultana_mdu,$(BLOCK_VIEWS)),sha256sum --check --quiet $(BLOCK_VIEWS)/source.sha256 \
+	  > /dev/null 2>&1 || $(MAKE) --no-print-directory views-base;)
 	@for view in $(TRIAL_LEF_FILES) $(TRIAL_SLOW_LIB_FILES) $(TRIAL_FAST_LIB_FILES) $(BLOCK_GDS); do \
 	  test -f $$view || { echo "trial: no view $$view of the block, run make views-base"; exit 1; }; \
 	done
@@ -64,8 +66,9 @@ $(eval $(call trial_stage,2_2_power_grid,$(TRIAL_FLOW_OUT)/2_1_floorplan.odb,flo
 $(eval $(call trial_stage,2_3_scan_swap,$(TRIAL_FLOW_OUT)/2_2_power_grid.odb,flow/scan_swap.tcl,scan_swap))
 $(eval $(call trial_stage,3_1_global_place,$(TRIAL_FLOW_OUT)/2_3_scan_swap.odb,flow/trial_global_place.tcl,global_place))
 $(eval $(call trial_stage,3_2_detail_place,$(TRIAL_FLOW_OUT)/3_1_global_place.odb,flow/detail_place.tcl,detail_place))
-$(eval $(call trial_stage,4_1_cts,$(TRIAL_PLACED).odb,flow/trial_cts.tcl,cts))
-$(eval $(call trial_stage,5_1_global_route,$(TRIAL_FLOW_OUT)/4_1_cts.odb,flow/trial_global_route.tcl,global_route))
+$(eval $(call trial_stage,4_1_cts,$(TRIAL_PLACED).odb,flow/trial_cts.tcl,cts,flow/trial_clock.tcl))
+$(eval $(call trial_stage,5_1_global_route,$(TRIAL_FLOW_OUT)/4_1_cts.odb,flow/trial_global_route.tcl,global_route,\
+  flow/trial_clock.tcl))
 $(eval $(call trial_stage,5_2_detail_route,$(TRIAL_FLOW_OUT)/5_1_global_route.odb,flow/detail_route.tcl,detail_route))
 $(eval $(call trial_stage,6_1_final,$(TRIAL_FLOW_OUT)/5_2_detail_route.odb,flow/final.tcl,final))
 
@@ -76,25 +79,78 @@ trial-route: $(TRIAL_FLOW_OUT)/5_2_detail_route.odb
 trial-final: $(TRIAL_FINAL).odb
 
 # GDS
-# The top's DEF is streamed with the kit's cells, and the block's cell comes from its final GDS, which brings the
-# SRAMs along. Cells of the same name in both must have the same layout.
-$(TRIAL_FINAL).gds: $(TRIAL_FINAL).odb $(BLOCK_GDS) scripts/gds_merge.py scripts/trial_gds_block.py
+# The top's DEF is streamed with the kit's cells and SRAMs, and the block's cell comes from its final GDS. Cells of the
+# same name in both must have the same layout.
+$(TRIAL_FINAL).gds: $(TRIAL_FINAL).odb $(BLOCK_GDS) scripts/trial_gds_merge.py
 	@echo "trial gds: klayout, log in $(TRIAL_FLOW_OUT)/logs/gds.log"
-	@klayout -zz -r scripts/gds_merge.py -rd def_file=$(TRIAL_FINAL).def -rd out=$(TRIAL_FLOW_OUT)/6_1_top.gds \
-	  -rd top=$(TRIAL_TOP) -rd "lefs=$(TRIAL_LEF_FILES)" -rd "gds=$(TRIAL_GDS_FILES)" \
-	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd empty_cells=sultana_mdu \
-	  > $(TRIAL_FLOW_OUT)/logs/gds.log 2>&1 || { tail -5 $(TRIAL_FLOW_OUT)/logs/gds.log; exit 1; }
-	@klayout -zz -r scripts/trial_gds_block.py -rd top_gds=$(TRIAL_FLOW_OUT)/6_1_top.gds -rd block_gds=$(BLOCK_GDS) \
-	  -rd block=sultana_mdu -rd out=$@ >> $(TRIAL_FLOW_OUT)/logs/gds.log 2>&1; status=$$?; \
-	  grep -E 'GDS MERGE|GDS BLOCK' $(TRIAL_FLOW_OUT)/logs/gds.log; exit $$status
+	@klayout -zz -r scripts/trial_gds_merge.py -rd def_file=$(TRIAL_FINAL).def -rd out=$@ -rd top=$(TRIAL_TOP) \
+	  -rd "lefs=$(TRIAL_LEF_FILES)" -rd "gds=$(TRIAL_GDS_FILES)" -rd block=sultana_mdu -rd block_gds=$(BLOCK_GDS) \
+	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt > $(TRIAL_FLOW_OUT)/logs/gds.log 2>&1; \
+	  status=$$?; grep 'GDS MERGE' $(TRIAL_FLOW_OUT)/logs/gds.log || tail -5 $(TRIAL_FLOW_OUT)/logs/gds.log; exit $$status
 
 trial-gds: $(TRIAL_FINAL).gds
 
 # PICTURES
-# The placed layout with its congestion estimate, and the global route with its congestion, where it is built.
-trial-images: private LEF_FILES := $(TRIAL_LEF_FILES)
+# OpenROAD draws the placed layout and the global route, each with the router's congestion map, and the final
+# layout, as far as each is built.
+define trial_image
+@QT_QPA_PLATFORM=offscreen LEF_FILES="$(TRIAL_LEF_FILES)" IMAGE_DEF=$(1) IMAGE_PNG=$(TRIAL_OUT)/images/$(2).png \
+  $(if $(3),IMAGE_CONGESTION_PNG=$(TRIAL_OUT)/images/$(2)_congestion.png) \
+  openroad -no_splash -exit scripts/trial_image.tcl > $(TRIAL_OUT)/images/$(2).log 2>&1 \
+  || { tail -5 $(TRIAL_OUT)/images/$(2).log; exit 1; }
+endef
+
 trial-images: $(TRIAL_PLACED).odb
 	@mkdir -p $(TRIAL_OUT)/images
-	$(call run_image,$(TRIAL_PLACED).def,$(TRIAL_OUT)/images/placed.png)
-	$(if $(wildcard $(TRIAL_FLOW_OUT)/5_1_global_route.def),$(call run_image,$(TRIAL_FLOW_OUT)/5_1_global_route.def,$(TRIAL_OUT)/images/global_route.png))
-	$(if $(wildcard $(TRIAL_FINAL).def),$(call run_image,$(TRIAL_FINAL).def,$(TRIAL_OUT)/images/routed.png))
+	$(call trial_image,$(TRIAL_PLACED).def,placed,congestion)
+	$(if $(wildcard $(TRIAL_FLOW_OUT)/5_1_global_route.def),$(call trial_image,$(TRIAL_FLOW_OUT)/5_1_global_route.def,global_route,congestion))
+	$(if $(wildcard $(TRIAL_FINAL).def),$(call trial_image,$(TRIAL_FINAL).def,routed))
+	@ls $(TRIAL_OUT)/images/*.png
+
+# PARASITICS
+# The top's final layout extracted as sign-off extracts it, by the views' script: once with the kit's rules, and read
+# at the slow and fast corners through the capacitance unit. The trial's checks read these, so that they do not
+# depend on a sign-off folder, which each sign-off run empties first. Rebuilt when the DEF's content changes.
+TRIAL_PARASITICS_OUT := $(TRIAL_OUT)/parasitics
+TRIAL_SPEF_FILES := $(foreach corner,slow typ fast,$(TRIAL_PARASITICS_OUT)/$(TRIAL_TOP)_$(corner).spef)
+
+$(TRIAL_PARASITICS_OUT)/source.stamp: $(TRIAL_FINAL).odb FORCE
+	@mkdir -p $(TRIAL_PARASITICS_OUT)
+	@$(STAMP) $@ $(TRIAL_FINAL).def $(TRIAL_LEF_FILES) $(EXTRACTION_RULES) scripts/write_views.tcl "$(VIEW_C_UNITS)"
+
+$(TRIAL_PARASITICS_OUT)/extracted: $(TRIAL_PARASITICS_OUT)/source.stamp
+	@echo "trial parasitics: OpenROAD, log in $(TRIAL_PARASITICS_OUT)/extract.log"
+	@DESIGN_TOP=$(TRIAL_TOP) LEF_FILES="$(TRIAL_LEF_FILES)" VIEW_STEP=parasitics VIEW_REVISION=$(TRIAL_TOP) \
+	  VIEW_DIR=$(TRIAL_PARASITICS_OUT) VIEW_DEF=$(TRIAL_FINAL).def VIEW_RULES=$(EXTRACTION_RULES) \
+	  VIEW_C_UNITS="$(VIEW_C_UNITS)" openroad -threads $(VIEW_THREADS) -no_splash -exit scripts/write_views.tcl \
+	  > $(TRIAL_PARASITICS_OUT)/extract.log 2>&1 || { tail -20 $(TRIAL_PARASITICS_OUT)/extract.log; exit 1; }
+	@touch $@
+
+trial-parasitics: $(TRIAL_PARASITICS_OUT)/extracted
+
+# CLOCK TARGET
+# The neighbors' registers against the block pin's arrival plus its port registers' latency, on the final layout
+# with the flow's parasitics. The check trial-check-clock measures the same flat, with sign-off's extraction.
+.PHONY: trial-clock-target trial-parasitics
+trial-clock-target: $(TRIAL_FINAL).odb
+	$(call run_trial_clock_check,$(TRIAL_FINAL).odb,$(TRIAL_FINAL).spef)
+
+# BOUNDARY SLACKS
+# Setup at the slow corner and hold at the fast one by boundary class: on the placed layout with ideal clocks, and at
+# global route with the tree, where it is built.
+.PHONY: trial-slacks
+trial-slacks: $(TRIAL_PLACED).odb
+	@mkdir -p $(TRIAL_OUT)/slacks
+	@echo "placed with ideal clocks:"
+	$(call run_trial_boundary_slacks,$(TRIAL_PLACED).odb,ideal,$(TRIAL_OUT)/slacks/placed.txt)
+	$(if $(wildcard $(TRIAL_FLOW_OUT)/5_1_global_route.odb),@echo "global route with the tree:")
+	$(if $(wildcard $(TRIAL_FLOW_OUT)/5_1_global_route.odb),$(call run_trial_boundary_slacks,$(TRIAL_FLOW_OUT)/5_1_global_route.odb,propagated,$(TRIAL_OUT)/slacks/global_route.txt))
+
+# BLOCK LATENCY
+# The block's clock latency from its clk pin to its registers by port group, flat from its hand-off netlist and
+# parasitics, which the clock settings' L comes from.
+.PHONY: trial-block-latency
+trial-block-latency: | trial-views
+	@mkdir -p $(TRIAL_OUT)
+	$(call run_trial_block_latency,slow,$(SLOW_LIB_FILES),$(BLOCK_VIEWS)/sultana_mdu_slow.spef)
+	$(call run_trial_block_latency,fast,$(FAST_LIB_FILES),$(BLOCK_VIEWS)/sultana_mdu_fast.spef)

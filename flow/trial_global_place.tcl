@@ -37,50 +37,92 @@ dict for {strip box} $strip_boxes {
 
 # Synthesis names only the registers by their module, so the gates join the strip of the registers that they are
 # wired to, round by round, unless they touch both strips. Nets of ports (the reset and test inputs reach both
-# strips) don't count.
-set loose {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
-    lappend loose $inst
+# strips) don't count. The port buffers join the same way once they are in.
+proc join_strips {block} {
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+      lappend loose $inst
+    }
   }
-}
-set joined 1
-while {$joined} {
-  set joined 0
-  set still {}
-  foreach inst $loose {
-    set strips {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
-      foreach other [$net getITerms] {
-        set group [[$other getInst] getGroup]
-        if {$group ne "NULL" && [$group getName] ni $strips} {
-          lappend strips [$group getName]
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set still {}
+    foreach inst $loose {
+      set strips {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL" && [$group getName] ni $strips} {
+            lappend strips [$group getName]
+          }
         }
       }
+      if {[llength $strips] == 1} {
+        [$block findGroup [lindex $strips 0]] addInst $inst
+        incr joined
+      } else {
+        lappend still $inst
+      }
     }
-    if {[llength $strips] == 1} {
-      [$block findGroup [lindex $strips 0]] addInst $inst
-      incr joined
-    } else {
-      lappend still $inst
-    }
+    set loose $still
   }
-  set loose $still
+  foreach group [$block getGroups] {
+    puts "STRIP [$group getName]: [llength [$group getInsts]] cells"
+  }
+  puts "STRIP [llength $loose] cells in neither strip: [lrange [lmap inst $loose { $inst getName }] 0 9]"
 }
-foreach strip [dict keys $strip_boxes] {
-  puts "STRIP $strip: [llength [[$block findGroup $strip] getInsts]] cells"
+join_strips $block
+
+# NORTH FEEDS
+# The reset, test and scan enable inputs reach the fetch strip only round the block. Their loads in the strip hang
+# on buffers fixed at the strip's ends, those of the eastern stages (bgi and bgo) at the east end and the rest at the
+# west end, so that each net across is one wire between two cells, which repair repeats up a margin, and the fetch
+# synchronizer is drawn to the west end.
+set feed_row {}
+foreach row [$block getRows] {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y >= [$mdu_box yMax] + $halo && ($feed_row eq {} || $row_y < [lindex [$feed_row getOrigin] 1])} {
+    set feed_row $row
+  }
 }
-puts "STRIP [llength $loose] cells in neither strip: [lrange [lmap inst $loose { $inst getName }] 0 9]"
+set feed_width [[[ord::get_db] findMaster $feed_cell] getWidth]
+set feed_x(west) [[$feed_row getBBox] xMin]
+set feed_x(east) [expr {[[$feed_row getBBox] xMax] - $feed_width}]
+set feed_y [[$feed_row getBBox] yMin]
+foreach port $north_feeds {
+  set net [[$block findBTerm $port] getNet]
+  set loads(west) {}
+  set loads(east) {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst getGroup] eq "NULL" || [[$inst getGroup] getName] ne "fetch"} continue
+    set side [expr {[regexp $east_fetch_pattern [$inst getName]] ? "east" : "west"}]
+    lappend loads($side) [$inst getName]/[[$iterm getMTerm] getName]
+  }
+  foreach side {west east} {
+    if {![llength $loads($side)]} continue
+    set feed [insert_buffer -buffer_cell $feed_cell -load_pins [get_pins $loads($side)] \
+      -buffer_name north_feed_${side}_$port -net_name north_feed_${side}_$port]
+    set feed [$block findInst [get_full_name $feed]]
+    $feed setLocation $feed_x($side) $feed_y
+    $feed setPlacementStatus FIRM
+    set step [expr {$side eq "west" ? $feed_width : -$feed_width}]
+    set feed_x($side) [expr {$feed_x($side) + $step}]
+    puts "FEED $port: [llength $loads($side)] loads at the strip's $side end on [$feed getName]"
+  }
+}
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $trial_placement_density
 
 # SCAN CHAINS
-# Each strip's flops form one chain, stitched by location. A chain leaves the strip's middle westward along its
-# southern rows, comes back east along its northern rows, and returns westward to the middle, so that both ends
-# lie near the scan ports at the middle of the south edge. Synchronizer stages stay together, first then second.
+# The top's flops form two chains, split by stream and stitched by location, so that neither is longer than the
+# block's longest: the cur and prv stages with the fetch synchronizer on one, the bgi and bgo stages and motion
+# search's strip on the other. Synchronizer stages stay together, first then second.
 set scan_cells [lmap {plain scan} $scan_flops { set scan }]
 
 proc inst_centre {inst} {
@@ -108,14 +150,13 @@ proc output_net {inst} {
   return $net
 }
 
-set strip_chains [dict create fetch $fetch_chain search $search_chain]
-set die_middle [expr {[[$block getDieArea] xMax] / 2}]
-dict for {strip chain} $strip_chains {
+# A part's flops as units, one a flop or one a synchronizer, each at its location.
+proc chain_units {pattern} {
   set units {}
   set synchronizers [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $scan_cells} continue
-    if {![regexp [dict get $strip_patterns $strip] [$inst getName]]} continue
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::scan_cells} continue
+    if {![regexp $pattern [$inst getName]]} continue
     if {[regexp {^(.*)\.stage_q} [$inst getName] -> synchronizer]} {
       dict lappend synchronizers $synchronizer $inst
     } else {
@@ -126,32 +167,65 @@ dict for {strip chain} $strip_chains {
     set stages [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $stages]
     lappend units [list {*}[inst_centre [lindex $stages 0]] {*}$stages]
   }
+  return $units
+}
 
-  set rows_middle [expr {([lindex [dict get $strip_boxes $strip] 1] + [lindex [dict get $strip_boxes $strip] 3]) / 2}]
-  set out_west {}
-  set back {}
-  set home_east {}
+# A strip's units in its southern and northern rows.
+proc strip_halves {units strip} {
+  set box [dict get $::strip_boxes $strip]
+  set middle [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+  set south {}
+  set north {}
   foreach unit $units {
-    lassign $unit x y
-    if {$y >= $rows_middle} {
-      lappend back $unit
-    } elseif {$x < $die_middle} {
-      lappend out_west $unit
+    if {[lindex $unit 1] >= $middle} {
+      lappend north $unit
     } else {
-      lappend home_east $unit
+      lappend south $unit
     }
   }
-  set ordered [concat [lsort -integer -decreasing -index 0 $out_west] [lsort -integer -index 0 $back] \
-    [lsort -integer -decreasing -index 0 $home_east]]
+  list $south $north
+}
 
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+
+# The cur and prv chain starts and ends at the fetch strip's west end, where its scan ports' wires come up the west
+# margin: out east along the southern rows and back west along the northern ones.
+lassign [strip_halves [chain_units $stream_chain_patterns(cur_prv)] fetch] south north
+set order(cur_prv) [concat [lsort -integer -index 0 $south] [lsort -integer -decreasing -index 0 $north]]
+
+# The other chain leaves the south strip's middle, near its ports, westward along the southern rows and comes back
+# east along the northern ones to the strip's east end, goes up the east margin to the bgi and bgo stages, west along
+# their southern rows and back east along the northern ones, and returns down the east margin to its output port.
+lassign [strip_halves [chain_units $stream_chain_patterns(search)] search] south north
+set west_south {}
+set rest {}
+foreach unit $south {
+  if {[lindex $unit 0] < $die_middle} {
+    lappend west_south $unit
+  } else {
+    lappend rest $unit
+  }
+}
+set rest [concat $rest $north]
+set order(search) [concat [lsort -integer -decreasing -index 0 $west_south] [lsort -integer -index 0 $rest]]
+lassign [strip_halves [chain_units $stream_chain_patterns(bgi_bgo)] fetch] south north
+set order(bgi_bgo) [concat [lsort -integer -decreasing -index 0 $south] [lsort -integer -index 0 $north]]
+
+foreach {chain parts} $stream_chains {
   set net [port_net "scan_in\[$chain\]"]
   set length 0
-  foreach unit $ordered {
-    foreach inst [lrange $unit 2 end] {
-      [$inst findITerm SCD] connect $net
-      set net [output_net $inst]
-      incr length
+  set counts {}
+  foreach part $parts {
+    set part_length 0
+    foreach unit $order($part) {
+      foreach inst [lrange $unit 2 end] {
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst]
+        incr length
+        incr part_length
+      }
     }
+    lappend counts "$part $part_length"
   }
 
   # The scan output leaves the tie cell that held it low.
@@ -166,7 +240,7 @@ dict for {strip chain} $strip_chains {
       odb::dbNet_destroy $tie_net
     }
   }
-  puts "SCAN chain $chain ($strip strip): $length flops"
+  puts "SCAN chain $chain: $length flops ([join $counts {, }])"
 }
 
 set open {}
@@ -181,6 +255,7 @@ if {[llength $open]} {
 
 # PORT BUFFERS
 buffer_ports -inputs -outputs
+join_strips $block
 
 # SECOND PLACEMENT
 global_placement -incremental -timing_driven -density $trial_placement_density

@@ -32,16 +32,29 @@ set fetch_pattern {^u_fetch_}
 set search_pattern {^u_search_}
 set strip_inset 2.0                           ;# fences stay this far inside the rows of a strip
 set trial_placement_density 0.55
+set north_feeds {rst_n test_mode scan_en}
+set feed_cell sg13g2_buf_8
+set east_fetch_pattern {^u_fetch_(bgi|bgo)\.}
 
 # SCAN
-set fetch_chain 8
-set search_chain 9
+# The top's two chains by stream, each a list of parts in chain order.
+set stream_chains {8 {cur_prv} 9 {search bgi_bgo}}
+array set stream_chain_patterns {
+  cur_prv {^u_fetch_(cur|prv|reset)\.}
+  bgi_bgo {^u_fetch_(bgi|bgo)\.}
+  search {^u_search_}
+}
 
 # CLOCK TREE
-# The block's own tree reaches its port registers this long after its clk pin, by corner (their mean, flat from its
-# final netlist and parasitics by scripts/trial_block_latency.tcl). Each neighbor register aims at the block pin's
-# arrival plus this latency.
-set block_latency {slow 1.34 fast 0.61}
-set clock_windows {slow {mean {-0.10 0.10} each {-0.15 0.15}} fast {mean {-0.08 0.05} each {-0.10 0.10}}}
+# The block's own tree reaches its port registers this long after its clk pin, by corner and by stream, and over every
+# port register (all), flat from its hand-off netlist and parasitics with the top's clock at its pin, as the clock check
+# scripts/trial_clock_report.tcl measured them on the layout of run 97. Each neighbor register aims at the block pin's
+# arrival plus its stream's latency.
+set block_latency {
+  slow {cur 1.366 prv 1.283 bgi 1.369 bgo 1.337 cmd 1.295 dec 1.298 all 1.328}
+  fast {cur 0.620 prv 0.564 bgi 0.600 bgo 0.595 cmd 0.590 dec 0.597 all 0.594}
+}
+set clock_windows {slow {mean {-0.10 0.10} each {-0.15 0.15}} fast {mean {-0.05 0.08} each {-0.10 0.10}}}
 set stem_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set stem_most 4                               ;# buffers that may be put ahead of the block's clock pin
+set clock_stems {block fetch search}           ;# where buffers may go: ahead of the block's clock pin or a strip's subtree
+set stem_most 4                               ;# buffers that may be put ahead of each
