@@ -261,6 +261,7 @@ include m512_checks.mk
 # INTEGRATION TRIAL
 include trial_bench.mk
 include trial.mk
+include trial_checks.mk
 
 # COPIED UNITS
 include copies.mk
@@ -272,27 +273,44 @@ include views.mk
 
 # SIGN-OFF
 # Rebuilds what changed in the base, the ECO revision, the compact derivative, the compact ECO revision, the
-# low-power revision, the speed grade and the memory derivative up to their GDS, runs the command on each with its figures recorded, then the project's own
-# checks on each. The compact ECO revision has open items in signoff/pending, so a release run leaves its command run
-# out. Every check runs, and the target fails if any of them fails.
+# low-power revision, the speed grade, the memory derivative and the integration trial up to their GDS, runs the
+# command on each with its figures recorded, then the project's own checks on each. The compact ECO revision has open
+# items in signoff/pending, so a release run leaves its command run out. Every check runs, and the target fails if any
+# of them fails.
+# The trial's run, whose rule decks take about 45 minutes, starts once the base has passed and runs beside the others.
+# It reads the base's run for its levels check, and is held against the recorded figures without recording them, since
+# the record file takes one writer at a time: make trial-record records it alone.
 # make release runs the same with the command's release bars, under which nothing may stay open, against the figures
 # that make signoff recorded.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check stopped-read-reset \
   command-decoder
+TRIAL_SIGNOFF_THREADS ?= 4
 
 COMPACT_ECO_SIGNOFF = signoff run signoff/sultana_mdu_compact_eco.toml -j $(THREADS) \
   --out $(SIGNOFF_OUT)/sultana_mdu_compact_eco $(SIGNOFF_FLAGS) || status=1;
 COMPACT_ECO_RELEASE_NOTE := echo "sultana_mdu_compact_eco: open item in signoff/pending, no release run";
 
+# $(1) flags of the trial's run
+define trial_signoff
+signoff run signoff/sultana_mdu_trial.toml -j $(TRIAL_SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_trial \
+  -D BLOCK_REPORT=$(SIGNOFF_OUT)/sultana_mdu/report.json $(1)
+endef
+
 signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds $(FAST_FINAL).gds \
-  $(M512_FINAL).gds
+  $(M512_FINAL).gds $(TRIAL_FINAL).gds
 	@status=0; \
 	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v || { echo "$$check: FAIL"; status=1; }; \
 	done; \
+	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/sultana_mdu_trial.log; \
+	{ $(MAKE) --no-print-directory trial-block-run BLOCK_SIGNOFF=$(SIGNOFF_OUT)/sultana_mdu \
+	  && $(MAKE) --no-print-directory trial-parasitics \
+	  && { $(call trial_signoff,$(filter-out --record,$(SIGNOFF_FLAGS))); trial=$$?; \
+	       $(MAKE) --no-print-directory trial-own-checks || { echo "trial-own-checks: FAIL"; trial=1; }; \
+	       exit $$trial; }; } > $(SIGNOFF_OUT)/sultana_mdu_trial.log 2>&1 & trial_pid=$$!; \
 	signoff run signoff/sultana_mdu_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || { echo "eco-own-checks: FAIL"; status=1; }; \
 	signoff run signoff/sultana_mdu_compact.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_compact $(SIGNOFF_FLAGS) \
@@ -306,7 +324,15 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL)
 	$(MAKE) --no-print-directory fast-own-checks || { echo "fast-own-checks: FAIL"; status=1; }; \
 	signoff run $(M512_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_m512 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory m512-own-checks || { echo "m512-own-checks: FAIL"; status=1; }; \
+	wait $$trial_pid || status=1; \
+	echo "sultana_mdu_trial, from $(SIGNOFF_OUT)/sultana_mdu_trial.log:"; cat $(SIGNOFF_OUT)/sultana_mdu_trial.log; \
 	exit $$status
+
+# The trial's run with its figures recorded, alone, after make signoff has passed the base.
+.PHONY: trial-record
+trial-record: $(TRIAL_FINAL).gds
+	@$(MAKE) --no-print-directory trial-block-run && $(MAKE) --no-print-directory trial-parasitics
+	$(call trial_signoff,--record)
 
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/release
