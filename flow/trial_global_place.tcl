@@ -108,6 +108,7 @@ foreach port $north_feeds {
     set feed [insert_buffer -buffer_cell $feed_cell -load_pins [get_pins $loads($side)] \
       -buffer_name north_feed_${side}_$port -net_name north_feed_${side}_$port]
     set feed [$block findInst [get_full_name $feed]]
+    $feed setOrient [$feed_row getOrient]
     $feed setLocation $feed_x($side) $feed_y
     $feed setPlacementStatus FIRM
     set step [expr {$side eq "west" ? $feed_width : -$feed_width}]
