@@ -154,3 +154,25 @@ trial-block-latency: | trial-views
 	@mkdir -p $(TRIAL_OUT)
 	$(call run_trial_block_latency,slow,$(SLOW_LIB_FILES),$(BLOCK_VIEWS)/sultana_mdu_slow.spef)
 	$(call run_trial_block_latency,fast,$(FAST_LIB_FILES),$(BLOCK_VIEWS)/sultana_mdu_fast.spef)
+
+# PROBE WITH THE MEMORY DERIVATIVE'S ABSTRACT
+# The same top with the memory derivative's abstract, views and GDS in place of the base's, whose north pins stand
+# 1.44 um apart, in a folder of its own. It is not signed off: the probe records the global route's overflow, the
+# detailed router's markers, and sign-off's DRC of the merged GDS against the derivative's own passing run of drc and
+# lvs, which make trial-probe-m512 asks for under build/signoff/sultana_mdu_m512.
+TRIAL_PROBE_OUT := build/trial_m512
+TRIAL_PROBE_SETTINGS := TRIAL_OUT=$(TRIAL_PROBE_OUT) BLOCK_VIEWS=build/views/sultana_mdu_m512 BLOCK_GDS=$(M512_FINAL).gds \
+  TRIAL_GDS_FILES="$(M512_GDS_FILES)"
+
+.PHONY: trial-probe-m512
+trial-probe-m512: $(M512_FINAL).gds
+	@test -f build/views/sultana_mdu_m512/sultana_mdu.lef || $(MAKE) --no-print-directory views-m512
+	@$(MAKE) --no-print-directory $(TRIAL_PROBE_SETTINGS) trial-gds trial-images
+	@echo "probe global route:"; grep -A10 'GRT-0096' $(TRIAL_PROBE_OUT)/flow/logs/5_1_global_route.log | grep -E 'Metal|Total'
+	@echo "probe detailed route:"; grep 'DRT-0199' $(TRIAL_PROBE_OUT)/flow/logs/5_2_detail_route.log | tail -1
+	@python3 -c "import json, sys; checks = json.load(open(sys.argv[1]))['checks']; \
+	  sys.exit(0 if all(checks.get(name, {}).get('status') == 'pass' for name in ('drc', 'lvs')) else 1)" \
+	  build/signoff/sultana_mdu_m512/report.json 2>/dev/null || signoff run $(M512_CONFIG) -j $(THREADS) --only drc,lvs --out build/signoff/sultana_mdu_m512
+	signoff run signoff/sultana_mdu_trial.toml -j $(THREADS) --only drc --out $(TRIAL_PROBE_OUT)/signoff_drc \
+	  -D TRIAL_FLOW=$(TRIAL_PROBE_OUT)/flow -D BLOCK_LEF=build/views/sultana_mdu_m512/sultana_mdu.lef \
+	  -D BLOCK_GDS=$(M512_FINAL).gds -D BLOCK_REPORT=build/signoff/sultana_mdu_m512/report.json

@@ -8,14 +8,18 @@ patience = 3
 [vars]
 # The block's passing sign-off run, which the levels check reads: make release names its own.
 BLOCK_REPORT = "build/signoff/sultana_mdu/report.json"
+# The top's flow folder and the block's abstract and GDS, which a probe with another revision's abstract replaces.
+TRIAL_FLOW = "build/trial/flow"
+BLOCK_LEF = "build/views/sultana_mdu/sultana_mdu.lef"
+BLOCK_GDS = "build/flow/6_1_final.gds"
 BLOCK_SLOW = "build/views/sultana_mdu/sultana_mdu_slow.lib"
 BLOCK_TYPICAL = "build/views/sultana_mdu/sultana_mdu_typ.lib"
 BLOCK_FAST = "build/views/sultana_mdu/sultana_mdu_fast.lib"
 
 [files]
-synth = "build/trial/flow/1_synth.v"
-def = "build/trial/flow/6_1_final.def"
-gds = "build/trial/flow/6_1_final.gds"
+synth = "$TRIAL_FLOW/1_synth.v"
+def = "$TRIAL_FLOW/6_1_final.def"
+gds = "$TRIAL_FLOW/6_1_final.gds"
 
 # MODES
 [[mode]]
@@ -30,8 +34,8 @@ sdc = ["constraints/trial_shift.sdc"]
 # The block is the release's layout, with its hand-off abstract and Liberty. Its SRAMs are macros at both levels.
 [[macro]]
 name = "sultana_mdu"
-lef = "build/views/sultana_mdu/sultana_mdu.lef"
-gds = "build/flow/6_1_final.gds"
+lef = "$BLOCK_LEF"
+gds = "$BLOCK_GDS"
 lib = { slow = "$BLOCK_SLOW", typical = "$BLOCK_TYPICAL", fast = "$BLOCK_FAST" }
 report = "$BLOCK_REPORT"
 
