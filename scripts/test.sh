@@ -66,6 +66,9 @@ step trial-bench-check make trial-bench-check
 step trial-bench make trial-bench-sim
 step trial-views make views-base
 step trial-flow make trial-place
+step trial-gds make trial-gds
+step trial-clock make trial-parasitics trial-check-clock
+step trial-pin-access make trial-pin-access
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
