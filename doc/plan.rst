@@ -1580,9 +1580,14 @@ The target for every neighbor register is
 at each corner, where ``a`` is the arrival at the block's pin and ``L`` the mean latency from that pin to the block's
 port registers (those whose data comes from a stream port or reaches one), measured flat with sign-off's parasitics.
 The block's budgets count from its mean over all registers, 1.412 ns at the slow corner and 0.634 ns at the fast one
-by sign-off's parasitics, which the run record sets beside ``L``. The block's pin is fed early, from near the root, and
-the neighbors' subtrees are built to the target: the tree builder balances the neighbors' registers among
-themselves, and the stem to the block's pin takes the delay that brings ``T`` onto their mean. Windows:
+by sign-off's parasitics, which the run record sets beside ``L``. The tree builder balances the neighbors' registers
+among themselves and counts the block's Liberty latency into its branch. At global route the flow then puts buffers
+ahead of the block's pin, which delays ``T``, or ahead of the root of a strip's subtree, which delays that strip's
+registers, one at a time, while each widens the least margin to the windows at both corners. ``L`` is the mean over
+all 2,477 port registers, 1.328 ns at the slow corner and 0.594 ns at the fast one, as the clock check measured it
+flat on the layout of run 97. The check also sets each stream's registers beside the mean latency of that stream's
+own port registers, from 1.283 ns (``prv``) to 1.369 ns (``bgi``) at the slow corner, and reports that spread without
+judging it. Windows:
 
 - slow corner: the neighbors' mean within 0.10 ns of ``T``, and each register within 0.15 ns of ``T``;
 - fast corner: the neighbors' mean from 0.05 ns before ``T`` to 0.08 ns after it, and each register within 0.10 ns
@@ -1591,7 +1596,9 @@ themselves, and the stem to the block's pin takes the delay that brings ``T`` on
 The fast window is asymmetric because an early neighbor launches into the block's inputs sooner and takes hold
 margin from them, while a late one captures the block's outputs later and takes it from those. With a drive-1
 register at ``T`` the view gives the inputs about 0.32 ns of hold at the fast corner and the outputs 0.27 to 0.40 ns,
-before the top's own clock variation on the stems that the neighbors and the block's pin do not share. The
+before the top's own clock variation on the stems that the neighbors and the block's pin do not share. On the routed
+layout the north inputs keep the least hold of the boundary classes (0.28 ns for ``cur`` by the view, run 97, against
+0.43 ns and more for the outputs), so the window allows less earliness than lateness. The
 project's clock script measures both corners flat, with the block's netlist and parasitics under ``u_mdu``.
 
 Grid
@@ -1615,8 +1622,8 @@ Test
 
 The top's registers, about 1,190, are scan flops on two chains of the top, stitched by location after the first
 global placement: ``scan_in[8]`` to ``scan_out[8]`` takes the ``cur`` and ``prv`` stages, and ``scan_in[9]`` to
-``scan_out[9]`` the ``bgi`` and ``bgo`` stages and then motion search's strip, so that neither is longer than the
-block's chains of 910 and 911. The
+``scan_out[9]`` motion search's strip and then the ``bgi`` and ``bgo`` stages, so that neither is longer than the
+block's chains of 910 and 911: 520 and 670 flops (run 97). The
 block's eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]`` through the block's pins, with buffers only.
 ``scan_en``, ``test_mode`` and ``rst_n`` come from top ports and reach both the block and the top's registers. Shift
 runs at 30 MHz. The top's synchronizer is bypassed in test mode, as the block's is.
