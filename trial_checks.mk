@@ -43,7 +43,7 @@ block_view_lib = $(TRIAL_BLOCK_VIEWS)/sultana_mdu_$(if $(filter shift,$(1)),shif
 top_spef = $(TRIAL_SPEF_DIR)/$(TRIAL_TOP)_$(1).spef
 block_spef = $(TRIAL_BLOCK_VIEWS)/sultana_mdu_$(1).spef
 
-TRIAL_OWN_CHECKS := trial-flat-timing trial-check-clock trial-block-drop trial-pin-access
+TRIAL_OWN_CHECKS := trial-flat-timing trial-check-clock trial-block-drop trial-pin-access trial-antenna
 
 .PHONY: trial-own-checks $(TRIAL_OWN_CHECKS)
 
@@ -151,3 +151,43 @@ trial-pin-access: | $(TRIAL_CHECKS_OUT)/pins
 	[ $$status -eq 0 ] && grep -q '^TRIAL PIN ACCESS PASS' $(TRIAL_CHECKS_OUT)/pins/pin_access.log \
 	  || { grep -q '^TRIAL PIN ACCESS FAIL' $(TRIAL_CHECKS_OUT)/pins/pin_access.log \
 	       || echo "TRIAL PIN ACCESS FAIL"; exit 1; }
+
+# ANTENNAS ACROSS THE BLOCK'S EDGE
+# Sign-off's antenna check and the kit's deck count a gate as protected by a driver that only a higher metal joins,
+# so nets across the block's edge can break the rule in the GDS while both pass. The kit's antenna deck is run on the
+# top's merged GDS with that allowance taken out, and with a diode counted only where the net's own diode area stands:
+# the deck is rewritten so at run time, in the check's folder. Any marker fails. It takes about 17 minutes.
+TRIAL_GDS ?= $(TRIAL_FLOW)/6_1_final.gds
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+trial-antenna:
+	@mkdir -p $(TRIAL_CHECKS_OUT)/antenna && rm -f $(TRIAL_CHECKS_OUT)/antenna/*
+	@test -f $(TRIAL_GDS) || { echo "trial-antenna: no GDS $(TRIAL_GDS)"; echo "TRIAL ANTENNA FAIL"; exit 1; }
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc \
+	  > $(TRIAL_CHECKS_OUT)/antenna/strict.drc
+	@test $$(grep -c "area(d) > 0.16 ? 0 :" $(TRIAL_CHECKS_OUT)/antenna/strict.drc) -ge 1 \
+	  || { echo "trial-antenna: the kit's antenna deck no longer has the lines that the check rewrites"; \
+	       echo "TRIAL ANTENNA FAIL"; exit 1; }
+	@echo "trial-antenna: the strict antenna deck on $(TRIAL_GDS), log in $(TRIAL_CHECKS_OUT)/antenna/antenna.log"
+	@klayout -b -r $(TRIAL_CHECKS_OUT)/antenna/strict.drc -rd input=$(abspath $(TRIAL_GDS)) -rd topcell=$(TRIAL_TOP) \
+	  -rd report=$(abspath $(TRIAL_CHECKS_OUT))/antenna/antenna.lyrdb > $(TRIAL_CHECKS_OUT)/antenna/antenna.log 2>&1 \
+	  || { tail -5 $(TRIAL_CHECKS_OUT)/antenna/antenna.log; echo "TRIAL ANTENNA FAIL"; exit 1; }
+	@python3 scripts/antenna_markers.py $(TRIAL_CHECKS_OUT)/antenna/antenna.lyrdb
+
+# BUDGETS AS USED
+# Each boundary class's share of its port budget on the neighbors' side, at the slow corner in func, by the view.
+# A report, not a check: the budgets bind the chip's neighbors, and the trial's stages are models of them. L is the
+# block's mean latency over all its registers from its clock pin, by make trial-block-latency.
+BLOCK_MEAN_LATENCY_SLOW ?= 1.334
+
+.PHONY: trial-budgets
+trial-budgets: | $(TRIAL_CHECKS_OUT)/timing
+	@mkdir -p $(TRIAL_CHECKS_OUT)/budgets
+	@BUDGET_PERIOD=8.333 BLOCK_MEAN_LATENCY=$(BLOCK_MEAN_LATENCY_SLOW) FLAT_WAY=view FLAT_MODE=func FLAT_ROLE=slow \
+	  FLAT_CORNER=$(TRIAL_CORNER_slow) FLAT_OUT=$(TRIAL_CHECKS_OUT)/budgets TRIAL_TOP=$(TRIAL_TOP) \
+	  LIB_FILES="$(TRIAL_LIBS_slow)" TOP_NETLIST=$(TRIAL_NETLIST) TOP_SPEF=$(call top_spef,slow) \
+	  TOP_SDC=$(TRIAL_SDC_func) BLOCK_LIB=$(call block_view_lib,func,slow) \
+	  sta -no_splash -threads $(TRIAL_CHECK_THREADS) -exit scripts/trial_budgets.tcl \
+	  > $(TRIAL_CHECKS_OUT)/budgets/budgets.log 2>&1 || { grep -E '^Error' $(TRIAL_CHECKS_OUT)/budgets/budgets.log; exit 1; }
+	@grep '^BUDGET' $(TRIAL_CHECKS_OUT)/budgets/budgets.log

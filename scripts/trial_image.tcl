@@ -19,7 +19,9 @@ foreach net [$block getNets] {
   }
 }
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-set resolution [expr {$width / 1000.0}]
+# A picture 1,000 pixels wide, or IMAGE_PIXELS.
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1000}]
+set resolution [expr {$width / double($pixels)}]
 save_image -resolution $resolution $::env(IMAGE_PNG)
 
 # CONGESTION

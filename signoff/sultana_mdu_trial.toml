@@ -89,7 +89,7 @@ name = "trial_view_arc_slowed"
 build = "python3 tests/faults/trial_view_arc_slowed.py build/views/sultana_mdu/sultana_mdu_slow.lib"
 command = "make trial-flat-timing"
 says = "TRIAL FLAT TIMING FAIL"
-needs = ["build/trial/flow/6_1_final.v", "build/trial/parasitics/sultana_mdu_trial_slow.spef", "build/trial/parasitics/sultana_mdu_trial_fast.spef", "build/views/sultana_mdu/sultana_mdu_slow.spef", "build/views/sultana_mdu/sultana_mdu_fast.spef", "build/views/sultana_mdu/sultana_mdu.v"]
+needs = ["build/trial/flow/6_1_final.v", "build/trial/parasitics/sultana_mdu_trial_slow.spef", "build/trial/parasitics/sultana_mdu_trial_fast.spef", "build/views/sultana_mdu/sultana_mdu_slow.spef", "build/views/sultana_mdu/sultana_mdu_fast.spef", "build/views/sultana_mdu/sultana_mdu.v", "build/views/sultana_mdu/sultana_mdu_slow.lib", "build/views/sultana_mdu/sultana_mdu_fast.lib", "build/views/sultana_mdu/sultana_mdu_shift_slow.lib", "build/views/sultana_mdu/sultana_mdu_shift_fast.lib"]
 
 [[fault]]
 name = "trial_neighbor_clock_late"
