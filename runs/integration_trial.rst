@@ -2,8 +2,9 @@ Integration trial
 =================
 
 The top ``sultana_mdu_trial`` holds the released base as ``u_mdu`` between two-entry register stages of its
-neighbors, as the plan's section Integration trial lays out. This record holds the runs made so far. The top's layout
-has been run to global placement only.
+neighbors, as the plan's section Integration trial lays out. This record holds its runs: the bench (95), the flow to
+global placement (96), the layout to the GDS with the project's checks (97), its sign-off (98), the probe with the
+memory derivative's abstract (99), and the clean-clone runs of make signoff and make release.
 
 Run 95: the top's bench
 -----------------------
@@ -79,9 +80,352 @@ this flow yet. Setup misses by 6.87 ns after global placement, with the neighbor
 block timed by its Liberty view. The clock target is applied at the clock tree stage, which was not run at this
 commit, and the failing paths were not read, so the cause is not yet traced.
 
-Not run
--------
+How the flow came to run 97
+---------------------------
 
-The top's clock tree, routing and GDS, its sign-off, the flat timing against the
-Liberty view, the neighbors' clock check, the block's drop fed from TopMetal2, the pin access check and the probe
-with the memory derivative's abstract.
+The flow between runs 96 and 97 was developed on one floorplan, the plan's, judged at placement and at global route
+after each change. These development runs were made on a working tree that was not committed, so their figures name
+no commit; each change below is in the flow of run 97.
+
+- Fences by instance name caught only the registers, since synthesis names gates by number: the reset
+  synchronizer's mux landed in the gap and setup read -8.40 ns at placement. Gates now join the strip of the
+  registers that they are wired to, round by round.
+- The port buffers, which joined no strip, were pushed into the 60 um side margins, and 568 nets crossed the north
+  strip's edge through them (global route stopped on GRT-1285). They now join the strips after ``buffer_ports``:
+  6 nets cross, and the cells in the gap and margins fell from 453 to 202.
+- Repair then strung the reset net up and down the east margin five times, 70 buffers and 9.3 ns. The reset, test
+  and scan enable nets now reach the fetch strip through buffers fixed at its ends.
+- A stem buffer chosen at the clock tree stage on placement estimates put the neighbors 0.17 ns (slow) and 0.10 ns
+  (fast) early against the target once routed. The stems are now chosen at global route.
+- A sign-off run with the top's layout found ``rst_n`` reaching the block's reset pin, which is no flip-flop; the
+  configuration names that crossing with its reason.
+
+Run 97: the layout to the GDS, and the project's checks
+-------------------------------------------------------
+
+The flow of commit 83ccec8 (final DEF b654a425), from synthesis to the merged GDS in about 30 s of layout at 8
+threads, then the project's checks on it. The flow of commit 641cbec gave the same DEF; 83ccec8 only sets the feed
+buffers' orientation, which the base's feed row already had.
+
+::
+
+    FLOORPLAN die 2907.36 x 2646.00 um, block at (60.00, 1118.88), north strip 120.96 um, gap and south strip 1118.88 um
+    SCAN chain 8: 520 flops (cur_prv 520)
+    SCAN chain 9: 670 flops (search 152, bgi_bgo 518)
+    CLOCK tree slow: target 1.999 ns, registers' mean -0.080, each -0.106 to -0.053, margin to the windows +0.020
+    CLOCK tree fast: target 0.945 ns, registers' mean -0.010, each -0.020 to +0.004, margin to the windows +0.040
+    CLOCK stem: add fetch sg13g2_buf_8, margin to the windows +0.053
+    CLOCK stem: add search sg13g2_buf_16, margin to the windows +0.057
+    CLOCK global_route slow: target 2.009 ns, registers' mean +0.012, each -0.015 to +0.039, margin to the windows +0.088
+    CLOCK global_route fast: target 0.955 ns, registers' mean +0.023, each +0.012 to +0.036, margin to the windows +0.057
+    GDS MERGE: build/trial/flow/6_1_final.gds, top sultana_mdu_trial, 282 cells, 272 of the block's cells equal to
+    the top's of the same name, 0 different, supply labels ['VDD', 'VSS']
+
+.. image:: sultana_mdu_trial_routed.png
+   :width: 600
+   :alt: routed layout of sultana_mdu_trial
+
+The floorplan was judged at placement and at global route by its pictures, congestion maps and boundary slacks. The
+congestion maps come from a global route of the picture script's own session with the flow's layers and
+adjustments. The north strip is the only busy area; nothing overflows.
+
+.. image:: trial_run97_placed_congestion.png
+   :width: 450
+   :alt: congestion of the placed top
+
+.. image:: trial_run97_global_route_congestion.png
+   :width: 450
+   :alt: congestion of the top at global route
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 97
+   * - cells
+     - 4,638 synthesized (1,190 registers); 6,261 at the final stage without 242,132 fillers: 460 delay cells, 1,268
+       buffers, 16 antenna diodes
+   * - global route
+     - no overflow
+   * - detailed route
+     - 0 violations, 0 antenna violations
+   * - flow timing at the final stage
+     - setup +1.39 ns, hold +0.15 ns, TNS 0
+
+Setup after placement reads -8.52 ns, on the reset into the fetch synchronizer through a chain of about 50 slew and
+length buffers that placement's design repair lays round the block, timed on an ideal clock (review case 121). Repair
+after the tree rebuilds it: the same path keeps 3.644 ns at the final stage.
+
+**Clock stems.** With the platform's estimates at global route the stems came within 0.04 ns of the routed layout by
+sign-off's extraction (+0.012 against +0.030 at the slow corner, +0.023 against -0.010 at the fast one). A run that
+scaled the estimates' capacitance 1.12 and 0.88 by corner, as sign-off reads its extraction, chose a buffer ahead of
+the block's pin and one ahead of motion search's subtree instead, and the routed layout then missed both windows:
+the neighbors' mean came 0.121 ns early at the slow corner and 0.073 ns early at the fast one (review case 117).
+
+**Flat timing** (``make trial-flat-timing``): the top's final netlist with the top's extraction as sign-off
+extracts it, by the block's Liberty view and flat with the block's hand-off netlist and parasitics under ``u_mdu``,
+each corner of each mode in a session of its own. Slack by the view / flat / difference, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - func slow setup
+     - func fast hold
+     - shift slow setup
+     - shift fast hold
+   * - whole design
+     - +1.364 / +1.153 / -0.211
+     - +0.135 / +0.032 / -0.103
+     - +15.603 / +15.599 / -0.004
+     - +0.135 / +0.032 / -0.103
+   * - ``cur`` in
+     - +4.389 / +4.394 / +0.005
+     - +0.282 / +0.285 / +0.003
+     - +29.389 / +29.394 / +0.005
+     - +0.282 / +0.285 / +0.003
+   * - ``prv`` in
+     - +4.255 / +4.253 / -0.003
+     - +0.292 / +0.295 / +0.003
+     - 
+     - 
+   * - ``bgi`` in
+     - +4.216 / +4.221 / +0.004
+     - +0.347 / +0.350 / +0.003
+     - 
+     - 
+   * - ``bgo_ready`` in
+     - +4.202 / +4.260 / +0.058
+     - +0.572 / +0.534 / -0.038
+     - +29.202 / +29.260 / +0.058
+     - +0.572 / +0.534 / -0.038
+   * - readies out
+     - +1.677 / +1.679 / +0.002
+     - +0.508 / +0.506 / -0.002
+     - 
+     - 
+   * - ``bgo`` out
+     - +2.636 / +2.642 / +0.006
+     - +0.436 / +0.433 / -0.003
+     - 
+     - 
+   * - ``cmd`` in
+     - +4.147 / +4.145 / -0.003
+     - +0.492 / +0.494 / +0.002
+     - 
+     - 
+   * - ``cmd_ready`` out
+     - +3.321 / +3.324 / +0.003
+     - +0.778 / +0.776 / -0.002
+     - 
+     - 
+   * - ``dec`` out
+     - +3.745 / +3.749 / +0.005
+     - +0.449 / +0.447 / -0.002
+     - 
+     - 
+   * - ``dec_ready`` in
+     - +4.332 / +4.329 / -0.004
+     - +0.543 / +0.547 / +0.003
+     - 
+     - 
+   * - ``rst_n`` port in
+     - +3.527 / +3.523 / -0.004
+     - +0.444 / +0.447 / +0.003
+     - 
+     - 
+   * - scan ports in / out
+     - +3.171 / +3.168 / -0.003, +3.371 / +3.375 / +0.005
+     - +0.290 / +0.293 / +0.003, +0.517 / +0.515 / -0.002
+     - +20.671 / +20.668 / -0.003, +20.871 / +20.875 / +0.005
+     - +0.290 / +0.293 / +0.003, +0.517 / +0.515 / -0.002
+
+The shift columns give the classes where shift differs from func; every other class differs from its func figure
+only by the period, and the whole table is in ``build/trial_checks/flat_timing.txt``. Every boundary class agrees
+within 0.006 ns but ``bgo_ready``, whose 0.213 pF of wire inside the block the view lumps at the pin; the bar is
+0.08 ns, and the largest difference at a pin is 0.058 ns. The whole design's setup and hold differ because the
+flat run also times the block's own paths: flat setup +1.153 ns and hold +0.032 ns are the block's own worst paths,
+met. Sign-off, timing the top by the view, found the same worst slacks (run 98). ``make trial-flat-timing`` fails, as its planted fault shows, with the
+decision record's clock-to-output arcs of the slow view 0.2 ns slower.
+
+**Neighbors' clock** (``make trial-check-clock``, flat, with the top's and the block's extraction as sign-off
+extracts them): the block's pin is reached at 0.694 ns (slow) and 0.351 ns (fast), and the target ``T`` is that
+plus the mean latency to the port registers of the six streams (2,218, each counted once for every stream that it
+serves), 1.329 and 0.594 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - T
+     - Neighbors' mean against T
+     - Each register
+     - Window, mean / each
+   * - slow
+     - 2.023 ns
+     - +0.030 ns
+     - -0.004 to +0.079 ns
+     - -0.10 to +0.10 / -0.15 to +0.15
+   * - fast
+     - 0.945 ns
+     - -0.010 ns
+     - -0.028 to +0.016 ns
+     - -0.05 to +0.08 / -0.10 to +0.10
+
+By stream, against the mean latency of that stream's own port registers, the neighbors lie from -0.027 ns (``cur``)
+to +0.104 ns (``dec``) at the slow corner and from -0.045 to +0.013 ns at the fast one; the block's own latency to its
+streams' port registers spreads from 1.283 ns (``prv``) to 1.369 ns (``bgi``) at the slow corner. The check was first
+written to judge each stream against its own port registers, and failed so at the slow corner on ``dec``; it now
+judges the plan's target and reports the streams (review case 116).
+
+**Drop from TopMetal2** (``make trial-block-drop``): the block's final database fed only at the 576 VDD and 555 VSS
+TopVia2 points that the top's DEF places on its straps, at the sustained workload's 131.0 mW: worst 1.14 mV (0.095%)
+on VDD and 1.37 mV (0.115%) on VSS, against 0.09% and 0.11% with ideal supplies at the block's straps.
+
+**Pin access** (``make trial-pin-access``): 616 of 616 block pins and 620 of 620 top ports reached by routing, 0
+markers of the detailed router, none within 10 um of the block.
+
+**Antennas across the block's edge** (``make trial-antenna``): the kit's antenna deck, rewritten at run time so that
+a driver joined only by a higher metal no longer protects a gate and a diode counts only where it stands on the net,
+read the merged GDS in 17 minutes: 31 rules, 0 markers. On a copy with the 16 antenna diodes taken out
+(``tests/faults/trial_antenna_diodes_removed.py``) it fails.
+
+**Budgets as used** (``make trial-budgets``, func at the slow corner, by the view): each class's part of its port
+budget on the neighbors' side, counted from the block's mean arrival at all its registers, 0.691 + 1.334 = 2.025 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Budget
+     - Used
+     - Worst pin
+   * - ``cur``, ``prv``, ``bgi`` in
+     - 3.3 ns
+     - 1.031 to 1.183 ns
+     - ``prv_data[39]``
+   * - ``bgo_ready`` in
+     - 3.3 ns
+     - 1.246 ns
+     - ``bgo_ready``
+   * - readies out
+     - 3.3 ns
+     - 5.161 ns
+     - ``prv_ready``
+   * - ``bgo`` out
+     - 3.3 ns
+     - 3.104 ns
+     - ``bgo_valid``
+   * - ``cmd`` in
+     - 4.2 ns
+     - 1.935 ns
+     - ``cmd_data[27]``
+   * - ``cmd_ready`` out
+     - 4.2 ns
+     - 3.957 ns
+     - ``cmd_ready``
+   * - ``dec`` out
+     - 4.5 ns
+     - 3.359 ns
+     - ``dec_valid``
+   * - ``dec_ready`` in
+     - 4.5 ns
+     - 1.328 ns
+     - ``dec_ready``
+
+The inputs use a third of their budgets or less, 1,000 um of repeated wire included. The outputs use most of theirs,
+and the fetch stages' readies 156%: each ready steers the skid muxes of a stage's 258 flops, and repair laid it out
+as a chain of 15 buffers of fanout 8, 4.3 ns long, because the block's ready leaves 2.5 ns after its clock pin, well
+inside its own part, and the path still met timing with 1.68 ns to spare. A fetch engine that holds the block to its
+budget must drive its readies' fanout as a tree within 3.3 ns (review case 122). The stages here are models of the
+neighbors, and this was not changed.
+
+Run 98: the top's sign-off
+--------------------------
+
+``make trial-record`` on run 97's layout at commit 83ccec8, with the base's passing run for the levels check: every
+check passed but ``faults``, whose flat timing fault could not run on its clean copy, since the copy lacked the
+block's shift Liberty (over 1 MB and not named in the fault's needs). With the needs named (commit ff7eba3), ``signoff
+run --only faults`` passed 5 of 5 on the same layout. The figures were recorded.
+
+::
+
+    PASS  slack        48 of 48 items passed
+            note: timed by the project's Liberty views as given, not flat: sultana_mdu
+    PASS  ir           2 of 2 items passed
+            note: static, with ideal supplies: VDD over its 87 pin shapes on TopMetal2; VSS over its 87 pin shapes on TopMetal2
+    PASS  lvs          10 of 10 items passed, 501 s
+            note: black boxes, not checked inside: sultana_mdu (passed in build/signoff/sultana_mdu/report.json)
+    PASS  drc          3 of 3 items passed, 3194 s
+    PASS  levels       1 of 1 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  faults       5 of 5 items passed, 300 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 98
+   * - setup, by the view
+     - +1.363 ns (func, slow); shift +16.950 ns
+   * - hold, by the view
+     - +0.135 ns (fast, both modes)
+   * - clock latency and skew at the top's registers
+     - 2.054 ns (slow), skew 0.082 ns, port skew 0.048 ns, slew 53 ps
+   * - cells
+     - 4,637 synthesized (4,219 logic, 1,190 registers), 6,261 placed, 32,459 over both levels
+   * - area
+     - die 7,692,875 um2, cells 123,325 um2, 53.4% with the block
+   * - wire
+     - 388,755 um on Metal2 to Metal5, 45,083 vias
+   * - power
+     - 142.7 mW, of it the block's 131.0 mW from its own run
+   * - drop
+     - 0.094% (1.13 mV), ideal supplies at the 87 TopMetal2 pin shapes of each net
+   * - DRC, LVS
+     - pass; the kit's extra rules run, since the top has fewer than 10,000 cells
+   * - mutants
+     - 27 of 30, control 18 of 20
+
+The top's DRC with the extra rules marks two Metal4 patches inside the released block, M4.d at 0.142 um2 against
+0.144 um2 (``drc/extra5.lyrdb``, block coordinates (344.515, 1402.025) and (266.34, 1402.025)). The block is a black
+box at the top and they are not counted; the block's own sign-off runs the main rules only (review case 120).
+
+Mode ``shift`` is timed by sign-off with the block's func view, since a macro's Liberty path takes no mode variable
+(review case 119). An earlier sign-off run on a layout of the development runs, with the shift views named for both
+modes by ``-D``, passed every shift item and failed func by 1.837 ns on ``rst_n`` into the block, so such a run
+judges shift alone. ``make trial-flat-timing`` times shift with the shift views (run 97).
+
+Run 99: the probe with the memory derivative's abstract
+-------------------------------------------------------
+
+``make trial-probe-m512`` at commit d3fcce8: the same top, flow and settings with the memory derivative's abstract,
+views and GDS, whose north pins stand 1.44 um apart over the centre column. It is not signed off. The first attempt
+stopped at global placement: the fetch strip's feed buffers had been placed without their row's orientation, and
+the derivative's feed row is flipped (review case 118; fixed in commit 83ccec8, the base's layout unchanged).
+
+::
+
+    FLOORPLAN die 2688.00 x 2536.38 um, block at (60.00, 1118.88), north strip 120.96 um, gap and south strip 1118.88 um
+    FLOORPLAN 520 north ports over the block's pins
+    probe global route:
+    Metal2          308466          9423            3.05%             0 /  1 /  7
+    Metal3          540563         24177            4.47%             3 /  0 / 139
+    Metal4          755075         27814            3.68%             0 /  0 /  0
+    Metal5          897382         37307            4.16%             2 /  0 / 90
+    Total          2501486         98721            3.95%             5 /  1 / 236
+    probe detailed route:
+    [INFO DRT-0199]   Number of violations = 0.
+    PASS  drc          3 of 3 items passed, 2512 s
+
+.. image:: trial_m512_probe_global_route_congestion.png
+   :width: 450
+   :alt: congestion of the probe at global route
+
+Global route leaves 236 tracks of overflow, on Metal3 and Metal5 where the 520 north stage registers crowd over the
+pins' 750 um span; the tightest area is at (1699.2, 2491.2) um, 95% of what detailed routing can fill. The detailed
+router cleared them with no marker, and sign-off's DRC of the merged GDS, with the derivative as a black box that
+passed its own drc and lvs, passed with the extra rules (no marker in them either). Setup at the flow's final stage
+is -1.15 ns and hold +0.06 ns: the flow's clock latency and settings are the base's, and the crowded stages were not
+tuned for the probe. The chip's fetch engine for the derivative must spread its stages out from the centre column.
+

@@ -95,3 +95,6 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 94,memory_derivative.rst,6_1_final,0.438,0,0.047,0,0,695594,50.6,"make release in a second clean clone of b2ee267, 56 minutes: SIGNOFF PASS under the release bars on base, ECO, compact, low-power revision, speed grade and memory derivative, 31 checks each; no release run for the compact ECO revision; every own check passes"
 95,integration_trial.rst,bench,,,,,,,,"trial bench generated from the locked bench at f42ad77: all ten runs pass at the top's ports, 258 cycles per CTU, latency 97; sign-off bench, coverage and mutants on the top: 27 of 30, control 18 of 20"
 96,integration_trial.rst,3_1_global_place,-6.87,-2051.18,,,,,,"trial top to global placement at e7e549b in a clean clone: 4638 cells, 1190 registers; die 2907.36 x 2646.00 um; 4044 cells fenced north, 590 south, 3 in neither; chains 1038 and 152; neighbors on an ideal clock, cause of the setup miss not traced"
+97,integration_trial.rst,6_1_final,1.39,0,0.15,0,0,123325,53.4,"trial layout at 83ccec8 (final DEF b654a425; 641cbec gives the same): chains 520 and 670, stems ahead of the fetch and search subtrees; flat timing within 0.058 ns of the view (bgo_ready), flat setup +1.153 and hold +0.032; neighbors' clock +0.030 slow and -0.010 fast from T; block drop from TopVia2 0.095% VDD 0.115% VSS; pin access 616 of 616 and 620 of 620; strict antenna deck 0 markers; flow figures in the setup and hold columns"
+98,integration_trial.rst,6_1_final,1.363,0,0.135,0,0,123325,53.4,"signoff --record of sultana_mdu_trial on run 97's layout: every check passed but faults, which passed 5 of 5 in --only faults at ff7eba3; 142.7 mW, drop 0.094%, 32,459 cells over both levels; two M4.d markers inside the black-boxed block not counted"
+99,integration_trial.rst,6_1_final,-1.15,,0.06,236,0,,,"probe: the trial top with the memory derivative's abstract at d3fcce8, not signed off: global route overflow 236 (Metal3 139, Metal5 90, Metal2 7), 0 detailed-route markers, sign-off DRC pass; flow setup and hold in the columns"
