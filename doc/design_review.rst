@@ -747,9 +747,12 @@ flat.
        check cannot see this, since it times the view at the block's own budgets, where the reference register's
        latency cancels most of it.
      - serious
-     - Open. To be measured on the trial's layout by the project's flat timing; a
-       confirmed difference is fixed in the views' generator and checked again by the views check.
-     - not covered yet
+     - Not seen on the trial's layout: with both levels' extractions, every boundary class's slack by the view lies
+       within 0.006 ns of the flat one but ``bgo_ready``, where the view is 0.058 ns higher at setup and 0.056 ns
+       lower at hold, at both corners and in both modes. The cause there is the block's 0.213 pF input wire, which
+       the view lumps at the pin. The model top's larger figures were not traced further; the views were left as
+       they are.
+     - ``make trial-flat-timing``, run 97
    * - 109
      - A flat run that reads the block's parasitics under ``u_mdu`` but a top SPEF that does not name a boundary
        net's driver drops the block's part of that net without an error: ``bgo_ready`` lost 0.213 pF and came out 1.35
@@ -757,7 +760,7 @@ flat.
      - minor
      - The plan requires every boundary driver annotated at both levels; the flat
        timing script fails otherwise.
-     - not covered yet
+     - ``make trial-flat-timing``, run 97
    * - 110
      - The plan's fast clock window was the wrong way round. An early neighbor launches into the block's inputs
        sooner and takes their hold margin, a late one captures the outputs later.
@@ -765,7 +768,7 @@ flat.
      - The window is turned:
        the neighbors' mean from 0.05 ns before the target to 0.08 ns after it, each register within 0.10 ns of the
        target.
-     - plan; the clock check is not run yet
+     - ``make trial-check-clock``, run 97 (see case 115)
    * - 111
      - The plan cited the port registers' latencies of 1.274 to 1.342 ns as sign-off's figures from the integration
        notes. They come from the flow's own extraction at nominal capacitance; sign-off's mean over all registers is
@@ -773,22 +776,91 @@ flat.
      - minor
      - The target takes the port registers' mean latency measured flat with
        sign-off's parasitics, and the record sets it beside the all-register mean that the budgets count from.
-     - plan
+     - ``make trial-check-clock``, run 97
    * - 112
      - The view gives ``bgo_ready`` 0.243 pF and ``bgi_valid`` and ``prv_data[34]`` about 0.11 pF. A drive-1 stage
        register on ``bgo_ready`` takes 1.49 ns from clock to output at the slow corner, against the plan's 0.45 ns.
      - minor
      - The plan names the loads, and the flow's repair sizes or buffers the stage registers.
-     - plan; the layout is not run yet
+     - run 97: ``bgo_ready`` keeps 4.20 ns of setup by the view at the slow corner
    * - 113
      - The block's input pins leave about 49 um of Metal4 before the kit's antenna limit, less than the plan's 20 to
        100 um of north wire.
      - minor
      - Antenna repair after global route, with diodes near the pins.
-     - plan; the layout is not run yet
+     - sign-off's antenna check and ``make trial-antenna``, run 97
    * - 114
      - The plan's chains would give the fetch strip's chain about 1,036 flops, 14% longer than the block's longest.
      - minor
      - The top's two chains are split by stream, ``cur`` and ``prv`` on one, ``bgi``, ``bgo`` and motion search's
        strip on the other.
-     - not covered: the flow of run 96 still stitches by strip, 1,038 and 152 flops
+     - run 97: 520 and 670 flops
+   * - 115
+     - The flow's clock settings and the clock check still held the fast window the old way, 0.08 ns early to
+       0.05 ns late, after case 110 had turned it in the plan. Found by reading both against the plan before the
+       first committed layout.
+     - minor
+     - Both hold the plan's window, 0.05 ns early to 0.08 ns late.
+     - ``make trial-check-clock``, run 97
+   * - 116
+     - The clock check was first written to hold each stream's registers to the mean latency of that stream's own
+       port registers, which the plan does not ask. On run 97's layout it failed at the slow corner with the ``dec``
+       registers 0.104 ns after their stream's target, while every register lay within 0.08 ns of the plan's
+       target. The block's own latency to its streams' port registers spreads 0.086 ns at the slow corner, from
+       1.283 ns (``prv``) to 1.369 ns (``bgi``), which one stem per strip can't follow.
+     - minor
+     - The check judges the plan's target, the block's mean over all port registers, and reports each stream
+       against its own port registers without judging it.
+     - ``make trial-check-clock``, run 97
+   * - 117
+     - Global-route estimates with the wire capacitance scaled 1.12 and 0.88 at the two corners, as sign-off reads
+       its extraction, put the neighbors 0.12 ns later against the target at the slow corner and 0.06 ns later at
+       the fast one than the routed layout did by sign-off's extraction, and the stems chosen on them missed the
+       windows. The platform's unscaled estimates came within 0.04 ns.
+     - minor
+     - The stems are chosen on the unscaled estimates, and the routed layout is judged by the clock check on the
+       top's extraction as sign-off extracts it.
+     - run record of the integration trial, run 97
+   * - 118
+     - The fetch strip's feed buffers were placed without their row's orientation. The base's feed row is unflipped,
+       so it passed there; with the memory derivative's abstract the row is flipped, the buffers' supply pins missed
+       the rails, and global placement stopped on the grid's connectivity check.
+     - minor
+     - The buffers take the row's orientation. The base's layout is unchanged by it (final DEF b654a425).
+     - ``make trial-probe-m512``, run 99
+   * - 119
+     - Sign-off reads a hardened block's Liberty from its macro entry in every mode: a mode's variables reach its
+       constraints but not that path. Mode ``shift`` is then timed with the block's func view, whose arcs from
+       ``scan_en`` differ from the shift view's.
+     - minor
+     - A limit of the sign-off command, stated in the README. The project's flat timing times mode ``shift`` with the
+       block's shift views, by the view and flat. A sign-off run with the shift views named by ``-D`` passes every
+       shift item and fails func, so it judges shift alone.
+     - ``make trial-flat-timing``, run 97
+   * - 120
+     - The top's DRC runs the kit's extra rules, since the top has fewer than 10,000 cells. They mark two Metal4
+       patches of 0.142 um2 against M4.d's 0.144 um2 inside the released block, at block (344.515, 1402.025) and
+       (266.34, 1402.025), in via stacks under its north pins. The block's own sign-off, over 10,000 cells, runs the
+       main rules only. The block is a black box at the top, so the markers are not counted there.
+     - minor
+     - Not fixed here: the block's layout stays as released. The fix, and the block's sign-off with the extra rules,
+       belong to a base release of its own.
+     - the top's DRC in run 98 (``drc/extra5.lyrdb``)
+   * - 121
+     - After placement, before the clock tree, setup misses by 6.87 ns (run 96) and 8.52 ns (run 97) on the reset
+       into the fetch strip's synchronizer: a recovery check from the south port round the block, through a chain
+       of about 50 slew and length buffers that the placement stage's design repair lays along it, timed with the
+       port's budget on an ideal clock.
+     - minor
+     - Nothing in the design: timing repair after the tree rebuilds the chain, and the same path keeps 3.644 ns of
+       setup at the final stage. The placement stage's slack is no judge of this path.
+     - run 97, ``6_1_final.setup.rpt``
+   * - 122
+     - The fetch stages' readies use 5.16 ns of their 3.3 ns output budget at the slow corner, counted from the
+       block's mean register arrival. Each ready steers the skid muxes of 258 flops, and repair laid the fanout as a
+       chain of 15 buffers of fanout 8, 4.3 ns long, since the path met timing: the block's ready leaves 2.5 ns after
+       its pin, well inside its own part. The plan had estimated 0.9 ns for this fanout.
+     - minor
+     - Not changed in the trial, whose stages model the neighbors. The integration notes tell the chip to drive each
+       ready's fanout as a tree within 3.3 ns.
+     - ``make trial-budgets``, run 97
