@@ -886,6 +886,55 @@ What differs at the boundary:
 The views of both modes at three corners are written from the derivative's final layout with its own SRAM views, and
 every port of them is within 14.1 ps of the block (run 91, ``make views-m512 views-check-m512``).
 
+Integration trial
+-----------------
+
+A top of the chip's kind, ``sultana_mdu_trial``, holds the released base as ``u_mdu`` from the hand-off views
+above, between two-entry register stages of the fetch engine north of the block and of motion search 1,000 um south
+of it (run 97, commit 83ccec8; the run record of the integration trial gives every figure). What the chip must do, as
+the trial found it:
+
+- **Clock arrival.** Clock the neighbors' boundary registers at the block's clock pin arrival plus the block's mean
+  latency to its port registers, the 2,218 registers that a stream pin reaches or that reach one, each counted once
+  for every stream that it serves: 1.328 ns at the
+  slow corner and 0.594 ns at the fast one, counted from the block's pin with sign-off's extraction. By stream the port
+  registers' latency spreads from 1.283 ns (``prv``) to 1.369 ns (``bgi``) at the slow corner. The trial held the
+  neighbors' mean to +0.030 ns of that target at the slow corner and -0.010 ns at the fast one, each register within
+  -0.028 to +0.079 ns. At the fast corner keep the neighbors no earlier than 0.05 ns before it: the north inputs have
+  the least hold at the boundary, 0.28 ns by the view.
+- **The tree.** The chip's tree builder counts the block's Liberty clock tree path into the branch that feeds the
+  block's pin. In the trial that left the neighbors 0.080 ns early at the slow corner by the global route's
+  estimates, and one buffer ahead of each neighbor strip's subtree brought them onto the target. Global-route
+  estimates of a 2 to 3 mm clock route were within 0.04 ns of the routed figure only without scaling the
+  capacitance per corner.
+- **Grid.** TopMetal2 straps 6 um wide, east to west, in VDD and VSS pairs at a pitch of 90 um with the rails 45 um
+  apart, meet each of the block's 73 TopMetal1 straps with a TopVia2 array at every crossing of the same net: 576
+  VDD and 555 VSS via arrays over the block. Fed only at those points, the block's own drop is 0.095% on VDD and
+  0.115% on VSS at the sustained workload, against 0.09% and 0.11% with ideal supplies at its straps. The block
+  blocks Metal1 to TopMetal1 over its whole area, so nothing of the chip's but TopMetal2 crosses it.
+- **Pins.** The router reached every one of the block's 616 signal pins and every one of the top's 620 ports with
+  no marker, from stages placed straight over the north pins on the pins' own 4.80 um pitch. The block's abstract
+  carries antenna areas for its pins, and the top's antenna repair added 16 diodes; the kit's antenna deck, with
+  the allowance for drivers joined only by a higher metal taken out, found no marker on the merged GDS.
+- **Budgets as used.** Counted from the block's mean arrival at all its registers, at the slow corner by the view,
+  the neighbors' side of the north inputs used 1.03 to 1.25 ns of their 3.3 ns, and over 1,000 um of repeated wire
+  ``cmd`` used 1.94 ns of 4.2 ns and ``dec_ready`` 1.33 ns of 4.5 ns. The outputs used most of theirs: ``bgo`` 3.10
+  of 3.3 ns, ``cmd_ready`` 3.96 of 4.2 ns, ``dec`` 3.36 of 4.5 ns, and the fetch stages' readies 5.16 ns, where
+  repair chained the ready's fanout to 258 skid muxes through 15 buffers; timing met only because the block's ready
+  leaves 2.5 ns after its pin. The chip's fetch engine must drive each ready's fanout as a tree within 3.3 ns. The
+  setup slacks by the view were 4.20 to 4.39 ns on the north inputs, 1.68 ns on the readies and 2.64 ns on ``bgo``,
+  and 3.32 to 4.33 ns on motion search's classes; hold at the fast corner was 0.28 ns and more. Flat
+  timing with the block's netlist and extraction agrees with the view within 0.006 ns in every class but
+  ``bgo_ready``, where the view lumps the block's 0.213 pF input wire at the pin and reads 0.058 ns more setup and
+  0.056 ns less hold.
+- **Shift views.** Time mode ``shift`` with the ``sultana_mdu_shift_*.lib`` views. Sign-off's hardened-block support
+  reads one Liberty per macro for every mode, so the trial's shift mode there was timed with the func views; the
+  project's flat timing check times shift with the shift views.
+- **Memory derivative.** The same top with the derivative's abstract, whose north pins stand 1.44 um apart over the
+  centre column, routed with 236 tracks of global-route overflow at the north strip's centre and no detailed-route
+  marker (run 99). The chip's stages for the derivative must spread out from the centre column as far as its 3.3 ns
+  budgets allow.
+
 Estimates and what was not checked
 ----------------------------------
 
@@ -894,4 +943,5 @@ Estimates and what was not checked
   SRAMs as black boxes.
 - The views of both modes were timed against the block at all three corners (runs 29, 31 and 58). ``scan_en`` has
   been timed in ``shift`` since run 55.
-- No chip-level router has read the abstract, and no simulation has run on the view netlist.
+- The integration trial's router read the base's abstract and the memory derivative's (runs 97 and 99). No
+  simulation has run on the view netlist.
