@@ -429,3 +429,27 @@ passed its own drc and lvs, passed with the extra rules (no marker in them eithe
 is -1.15 ns and hold +0.06 ns: the flow's clock latency and settings are the base's, and the crowded stages were not
 tuned for the probe. The chip's fetch engine for the derivative must spread its stages out from the centre column.
 
+Runs 100 and 101: make signoff and make release in clean clones
+----------------------------------------------------------------
+
+Two clean clones of commit bce76f8, run side by side on this machine. The commits after it change only documents, run
+records and tool notes.
+
+- ``make signoff`` (run 100) rebuilt all eight configurations from the committed files in 103 minutes. It gave
+  SIGNOFF PASS on the base, the ECO revision, the compact, the low-power revision, the speed grade, the memory
+  derivative and ``sultana_mdu_trial`` (31 checks, its levels check on the base's run of the same clone, its figures
+  held against run 98's record), and SIGNOFF OPEN on the compact ECO revision with its one pending row. Every own
+  check passed, the trial's five among them. ``make layout-digest``, ``lp-layout-digest``, ``fast-layout-digest``
+  and ``m512-layout-digest`` gave the final DEF, netlist and GDS of the seven earlier configurations equal to release
+  1.6's, and the trial's final DEF (b654a425) and netlist equal to run 97's.
+- ``make release`` (run 101) in the second clone took 98 minutes: SIGNOFF PASS under the release bars on the seven
+  that pass, 31 checks each, no release run for the compact ECO revision, and every own check passed.
+
+::
+
+    SIGNOFF PASS sultana_mdu_trial: 31 passed; not applicable: frozen, rebuilt, goals
+    TRIAL FLAT TIMING PASS
+    TRIAL CLOCK CHECK PASS
+    TRIAL BLOCK DROP PASS
+    TRIAL PIN ACCESS PASS
+    TRIAL ANTENNA PASS

@@ -98,3 +98,5 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 97,integration_trial.rst,6_1_final,1.39,0,0.15,0,0,123325,53.4,"trial layout at 83ccec8 (final DEF b654a425; 641cbec gives the same): chains 520 and 670, stems ahead of the fetch and search subtrees; flat timing within 0.058 ns of the view (bgo_ready), flat setup +1.153 and hold +0.032; neighbors' clock +0.030 slow and -0.010 fast from T; block drop from TopVia2 0.095% VDD 0.115% VSS; pin access 616 of 616 and 620 of 620; strict antenna deck 0 markers; flow figures in the setup and hold columns"
 98,integration_trial.rst,6_1_final,1.363,0,0.135,0,0,123325,53.4,"signoff --record of sultana_mdu_trial on run 97's layout: every check passed but faults, which passed 5 of 5 in --only faults at ff7eba3; 142.7 mW, drop 0.094%, 32,459 cells over both levels; two M4.d markers inside the black-boxed block not counted"
 99,integration_trial.rst,6_1_final,-1.15,,0.06,236,0,,,"probe: the trial top with the memory derivative's abstract at d3fcce8, not signed off: global route overflow 236 (Metal3 139, Metal5 90, Metal2 7), 0 detailed-route markers, sign-off DRC pass; flow setup and hold in the columns"
+100,integration_trial.rst,6_1_final,1.363,0,0.135,0,0,123325,53.4,"make signoff in a clean clone of bce76f8, 103 minutes: SIGNOFF PASS on base, ECO, compact, low-power revision, speed grade, memory derivative and sultana_mdu_trial, SIGNOFF OPEN on the compact ECO revision with its setup row alone; every own check passes; the seven earlier layouts equal to release 1.6 by the four layout digests, the trial's DEF equal to run 97's (figures of the trial)"
+101,integration_trial.rst,6_1_final,1.363,0,0.135,0,0,123325,53.4,"make release in a second clean clone of bce76f8, 98 minutes: SIGNOFF PASS under the release bars on the seven that pass, 31 checks each; no release run for the compact ECO revision; every own check passes"
