@@ -1584,7 +1584,8 @@ by sign-off's parasitics, which the run record sets beside ``L``. The tree build
 among themselves and counts the block's Liberty latency into its branch. At global route the flow then puts buffers
 ahead of the block's pin, which delays ``T``, or ahead of the root of a strip's subtree, which delays that strip's
 registers, one at a time, while each widens the least margin to the windows at both corners. ``L`` is the mean over
-all 2,477 port registers, 1.328 ns at the slow corner and 0.594 ns at the fast one, as the clock check measured it
+the port registers of all six streams (2,218, each counted once for every stream that it serves), 1.328 ns at the slow
+corner and 0.594 ns at the fast one, as the clock check measured it
 flat on the layout of run 97. The check also sets each stream's registers beside the mean latency of that stream's
 own port registers, from 1.283 ns (``prv``) to 1.369 ns (``bgi``) at the slow corner, and reports that spread without
 judging it. Windows:
