@@ -273,23 +273,26 @@ include views.mk
 
 # SIGN-OFF
 # Rebuilds what changed in the base, the ECO revision, the compact derivative, the compact ECO revision, the
-# low-power revision, the speed grade, the memory derivative and the integration trial up to their GDS, runs the
-# command on each with its figures recorded, then the project's own checks on each. The compact ECO revision has open
-# items in signoff/pending, so a release run leaves its command run out. Every check runs, and the target fails if any
-# of them fails.
-# The trial's run, whose rule decks take about 45 minutes, starts once the base has passed and runs beside the others.
-# It reads the base's run for its levels check, and is held against the recorded figures without recording them, since
-# the record file takes one writer at a time: make trial-record records it alone.
-# make release runs the same with the command's release bars, under which nothing may stay open, against the figures
-# that make signoff recorded.
+# low-power revision, the speed grade, the memory derivative and the integration trial up to their GDS, then runs the
+# command on all of them side by side, each with its log and exit code in SIGNOFF_OUT, since each DRC with the kit's
+# extra rules takes most of an hour on one core. The project's own checks of each configuration follow its run, one
+# configuration after another. The compact ECO revision has open items in signoff/pending, so a release run leaves its
+# command run out. Every check runs, and the target fails if any of them fails.
+# The trial's run starts once the base has passed, since its levels check reads the base's run. Every run is held
+# against the figures in runs/signoff.csv without recording them, because the record file takes one writer at a
+# time: make signoff-record and make trial-record write them, one run after another.
+# make release runs the same with the command's release bars, under which nothing may stay open.
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_FLAGS ?= --record
+SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 2
+SIGNOFF_JOBS ?= 4
 OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check stopped-read-reset \
   command-decoder
 TRIAL_SIGNOFF_THREADS ?= 4
-
-COMPACT_ECO_SIGNOFF = signoff run signoff/sultana_mdu_compact_eco.toml -j $(THREADS) \
-  --out $(SIGNOFF_OUT)/sultana_mdu_compact_eco $(SIGNOFF_FLAGS) || status=1;
+BLOCK_CONFIGS := sultana_mdu:signoff/sultana_mdu.toml sultana_mdu_eco:signoff/sultana_mdu_eco.toml \
+  sultana_mdu_compact:signoff/sultana_mdu_compact.toml sultana_mdu_compact_eco:signoff/sultana_mdu_compact_eco.toml \
+  sultana_mdu_lp:$(LP_CONFIG) sultana_mdu_fast:$(FAST_CONFIG) sultana_mdu_m512:$(M512_CONFIG)
+RELEASE_RUN = $(filter --release,$(SIGNOFF_FLAGS))
 COMPACT_ECO_RELEASE_NOTE := echo "sultana_mdu_compact_eco: open item in signoff/pending, no release run";
 
 # $(1) flags of the trial's run
@@ -298,34 +301,66 @@ signoff run signoff/sultana_mdu_trial.toml -j $(TRIAL_SIGNOFF_THREADS) --out $(S
   -D BLOCK_REPORT=$(SIGNOFF_OUT)/sultana_mdu/report.json $(1)
 endef
 
+# $(1) name, $(2) configuration: the run in the background, once fewer than SIGNOFF_JOBS runs are going, since each
+# of the decks' parts can take 3 GB
+define signoff_job
+until [ $$(ls $(SIGNOFF_OUT)/*.started 2>/dev/null | wc -l) -lt \
+  $$(( $$(ls $(SIGNOFF_OUT)/*.code 2>/dev/null | wc -l) + $(SIGNOFF_JOBS) )) ]; do sleep 15; done; \
+touch $(SIGNOFF_OUT)/$(1).started; \
+{ signoff run $(2) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_OUT)/$(1).code; } &
+endef
+
+# $(1) name: waits for the run, prints its log and counts its failure
+define signoff_wait
+until [ -f $(SIGNOFF_OUT)/$(1).code ]; do sleep 15; done; \
+cat $(SIGNOFF_OUT)/$(1).log; [ "$$(cat $(SIGNOFF_OUT)/$(1).code)" = 0 ] || status=1;
+endef
+
+# $(1) target of own checks
+define own_checks
+$(MAKE) --no-print-directory $(1) || { echo "$(1): FAIL"; status=1; };
+endef
+
 signoff: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds $(FAST_FINAL).gds \
   $(M512_FINAL).gds $(TRIAL_FINAL).gds
-	@status=0; \
-	signoff run signoff/sultana_mdu.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.started $(SIGNOFF_OUT)/*.code $(SIGNOFF_OUT)/*.log; status=0; \
+	$(foreach entry,$(BLOCK_CONFIGS),$(if $(and $(RELEASE_RUN),$(filter sultana_mdu_compact_eco:%,$(entry))),,\
+	  $(call signoff_job,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry)))))) \
+	{ ( until [ -f $(SIGNOFF_OUT)/sultana_mdu.code ]; do sleep 15; done; touch $(SIGNOFF_OUT)/sultana_mdu_trial.started; \
+	    $(MAKE) --no-print-directory trial-block-run BLOCK_SIGNOFF=$(SIGNOFF_OUT)/sultana_mdu \
+	    && $(MAKE) --no-print-directory trial-parasitics \
+	    && { $(call trial_signoff,$(filter-out --record,$(SIGNOFF_FLAGS))); trial=$$?; \
+	         $(MAKE) --no-print-directory trial-own-checks || { echo "trial-own-checks: FAIL"; trial=1; }; \
+	         exit $$trial; } ) > $(SIGNOFF_OUT)/sultana_mdu_trial.log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/sultana_mdu_trial.code; } & \
+	$(call signoff_wait,sultana_mdu) \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(FINAL).v || { echo "$$check: FAIL"; status=1; }; \
 	done; \
-	mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/sultana_mdu_trial.log; \
-	{ $(MAKE) --no-print-directory trial-block-run BLOCK_SIGNOFF=$(SIGNOFF_OUT)/sultana_mdu \
-	  && $(MAKE) --no-print-directory trial-parasitics \
-	  && { $(call trial_signoff,$(filter-out --record,$(SIGNOFF_FLAGS))); trial=$$?; \
-	       $(MAKE) --no-print-directory trial-own-checks || { echo "trial-own-checks: FAIL"; trial=1; }; \
-	       exit $$trial; }; } > $(SIGNOFF_OUT)/sultana_mdu_trial.log 2>&1 & trial_pid=$$!; \
-	signoff run signoff/sultana_mdu_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_eco $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || { echo "eco-own-checks: FAIL"; status=1; }; \
-	signoff run signoff/sultana_mdu_compact.toml -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_compact $(SIGNOFF_FLAGS) \
-	  || status=1; \
-	$(MAKE) --no-print-directory compact-own-checks || { echo "compact-own-checks: FAIL"; status=1; }; \
-	$(if $(filter --release,$(SIGNOFF_FLAGS)),$(COMPACT_ECO_RELEASE_NOTE),$(COMPACT_ECO_SIGNOFF)) \
-	$(MAKE) --no-print-directory compact-eco-own-checks || { echo "compact-eco-own-checks: FAIL"; status=1; }; \
-	signoff run $(LP_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_lp $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory lp-own-checks || { echo "lp-own-checks: FAIL"; status=1; }; \
-	signoff run $(FAST_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_fast $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory fast-own-checks || { echo "fast-own-checks: FAIL"; status=1; }; \
-	signoff run $(M512_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/sultana_mdu_m512 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory m512-own-checks || { echo "m512-own-checks: FAIL"; status=1; }; \
-	wait $$trial_pid || status=1; \
-	echo "sultana_mdu_trial, from $(SIGNOFF_OUT)/sultana_mdu_trial.log:"; cat $(SIGNOFF_OUT)/sultana_mdu_trial.log; \
+	$(call signoff_wait,sultana_mdu_eco) \
+	$(call own_checks,eco-own-checks) \
+	$(call signoff_wait,sultana_mdu_compact) \
+	$(call own_checks,compact-own-checks) \
+	$(if $(RELEASE_RUN),$(COMPACT_ECO_RELEASE_NOTE),$(call signoff_wait,sultana_mdu_compact_eco)) \
+	$(call own_checks,compact-eco-own-checks) \
+	$(call signoff_wait,sultana_mdu_lp) \
+	$(call own_checks,lp-own-checks) \
+	$(call signoff_wait,sultana_mdu_fast) \
+	$(call own_checks,fast-own-checks) \
+	$(call signoff_wait,sultana_mdu_m512) \
+	$(call own_checks,m512-own-checks) \
+	echo "sultana_mdu_trial, from $(SIGNOFF_OUT)/sultana_mdu_trial.log:"; \
+	$(call signoff_wait,sultana_mdu_trial) \
+	exit $$status
+
+# Each block's run with its figures recorded, one after another.
+.PHONY: signoff-record
+signoff-record: $(FINAL).gds $(ECO_FINAL).gds $(COMPACT_FINAL).gds $(COMPACT_ECO_FINAL).gds $(LP_FINAL).gds \
+  $(FAST_FINAL).gds $(M512_FINAL).gds
+	@status=0; \
+	$(foreach entry,$(BLOCK_CONFIGS),signoff run $(word 2,$(subst :, ,$(entry))) -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/$(word 1,$(subst :, ,$(entry))) --record || status=1;) \
 	exit $$status
 
 # The trial's run with its figures recorded, alone, after make signoff has passed the base.
@@ -432,24 +467,22 @@ density: $(FINAL).gds
 	  || { echo "density: the deck did not finish, see $(DENSITY_OUT)/deck.log"; exit 1; }
 	@grep -E "Violated rules|passed" $(DENSITY_OUT)/deck.log || true
 
-# EXTRA DRC RULES
-# Sign-off runs the kit's main rules. The extra rules take about 16 minutes a configuration, so they run once a
-# release, each from a copy of the configuration with extra_rules set.
-DRC_EXTRA_OUT := build/drc_extra
-DRC_EXTRA_CONFIGS ?= sultana_mdu_compact sultana_mdu_compact_eco
+# DRC ALONE
+# The command's DRC of each configuration, the kit's extra rules included, each in a folder of its own, for a layout
+# that changed. At most SIGNOFF_JOBS run at once, since each of the decks' parts can take 3 GB. A release judges DRC in
+# its full runs.
+DRC_OUT := build/drc
+DRC_CONFIGS ?= $(BLOCK_CONFIGS)
 
-.PHONY: drc-extra
+.PHONY: drc-only
 
-drc-extra:
-	@mkdir -p $(DRC_EXTRA_OUT)
-	@status=0; \
-	for config in $(DRC_EXTRA_CONFIGS); do \
-	  sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$$config.toml > $(DRC_EXTRA_OUT)/$$config.toml; \
-	  grep -q '^extra_rules = true$$' $(DRC_EXTRA_OUT)/$$config.toml \
-	    || { echo "drc-extra: signoff/$$config.toml does not set extra_rules"; exit 1; }; \
-	  signoff run $(DRC_EXTRA_OUT)/$$config.toml -j $(THREADS) --only drc --out $(DRC_EXTRA_OUT)/$$config || status=1; \
-	done; \
-	exit $$status
+drc-only:
+	@mkdir -p $(DRC_OUT) && rm -f $(DRC_OUT)/*.log
+	@printf '%s\n' $(DRC_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I{} bash -c 'name=$${1%%:*}; config=$${1#*:}; \
+	  signoff run $$config -j $(SIGNOFF_THREADS) --only drc --out $(DRC_OUT)/$$name > $(DRC_OUT)/$$name.log 2>&1 \
+	  || echo "$$name: DRC FAIL" >> $(DRC_OUT)/$$name.log' _ {}
+	@grep -H -E '^(PASS|FAIL|ERROR) +drc|DRC FAIL' $(DRC_OUT)/*.log
+	@! grep -q 'DRC FAIL' $(DRC_OUT)/*.log
 
 # LAYOUT DIGEST
 # One SHA-256 for each final DEF, netlist and GDS of the four configurations, the GDS without its dates, so that

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 [files]
 synth = "build/flow/1_synth.v"

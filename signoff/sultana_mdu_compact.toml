@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 # The compact places the base's synthesized netlist.
 [files]

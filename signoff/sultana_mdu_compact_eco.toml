@@ -3,7 +3,7 @@ design = "designs/sultana_mdu_eco.json"
 patience = 3
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 # The patched RTL synthesized onto the spare cells' functions, and the change made on the routed compact.
 [files]

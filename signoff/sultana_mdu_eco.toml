@@ -3,7 +3,7 @@ design = "designs/sultana_mdu_eco.json"
 patience = 3
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 [files]
 synth = "build/eco/synth.v"

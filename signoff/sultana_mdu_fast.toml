@@ -3,7 +3,7 @@ design = "designs/sultana_mdu_fast.json"
 patience = 3
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 [files]
 synth = "build/fast/1_synth.v"

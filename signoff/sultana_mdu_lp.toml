@@ -3,7 +3,7 @@ design = "designs/sultana_mdu_lp.json"
 patience = 3
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 [files]
 synth = "build/lp/1_synth.v"

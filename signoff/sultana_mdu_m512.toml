@@ -3,7 +3,7 @@ design = "designs/sultana_mdu_m512.json"
 patience = 3
 
 [decks]
-extra_rules = false
+extra_rules = true
 
 [files]
 synth = "build/m512/1_synth.v"
