@@ -8,6 +8,7 @@ TRIAL_OUT ?= build/trial
 TRIAL_FLOW_OUT := $(TRIAL_OUT)/flow
 TRIAL_RTL_FILES := rtl/mdu_reset_sync.sv rtl/trial/trial_stage.sv rtl/trial/sultana_mdu_trial.sv
 TRIAL_FUNC_SDC := constraints/trial_func.sdc
+TRIAL_LAYOUT_SDC := constraints/trial_layout.sdc
 TRIAL_SETTINGS := flow/trial_settings.tcl
 TRIAL_SYNTH := $(TRIAL_FLOW_OUT)/1_synth.v
 TRIAL_PLACED := $(TRIAL_FLOW_OUT)/3_2_detail_place
@@ -24,6 +25,8 @@ TRIAL_GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(MACROS),$(call first_view,$(PLATFORM_DIR)/gds,$(SRAM_DIR)/gds,$(macro).gds))
 TRIAL_ENVIRONMENT := DESIGN_TOP=$(TRIAL_TOP) RTL_FILES="$(TRIAL_RTL_FILES)" FUNC_SDC=$(TRIAL_FUNC_SDC) \
   LEF_FILES="$(TRIAL_LEF_FILES)" SLOW_LIB_FILES="$(TRIAL_SLOW_LIB_FILES)" FAST_LIB_FILES="$(TRIAL_FAST_LIB_FILES)"
+# The layout's stages read the neighbors' budgets too.
+TRIAL_LAYOUT_ENVIRONMENT := $(TRIAL_ENVIRONMENT) FUNC_SDC=$(TRIAL_LAYOUT_SDC)
 
 include tools/trial.mk
 
@@ -55,16 +58,18 @@ trial-synth: $(TRIAL_SYNTH)
 define trial_stage
 $(TRIAL_FLOW_OUT)/$(1).stamp: $(2) FORCE | $(TRIAL_FLOW_OUT)/logs
 	@$(STAMP) $$@ $(2) $(3) $(5) $(wildcard $(FLOW_HOOKS)/$(4).tcl) $(LAYOUT_COMMON) $(TRIAL_SETTINGS) \
-	  $(TRIAL_FUNC_SDC) $(TRIAL_LEF_FILES) $(TRIAL_SLOW_LIB_FILES) $(TRIAL_FAST_LIB_FILES) "$(LAYOUT_VERSION)"
+	  $(TRIAL_FUNC_SDC) $(TRIAL_LAYOUT_SDC) $(TRIAL_LEF_FILES) $(TRIAL_SLOW_LIB_FILES) $(TRIAL_FAST_LIB_FILES) \
+	  "$(LAYOUT_VERSION)"
 
 $(TRIAL_FLOW_OUT)/$(1).odb: $(TRIAL_FLOW_OUT)/$(1).stamp
-	@$$(call run_layout,$(3),$(1),$(2),$(TRIAL_FLOW_OUT),$(TRIAL_ENVIRONMENT))
+	@$$(call run_layout,$(3),$(1),$(2),$(TRIAL_FLOW_OUT),$(TRIAL_LAYOUT_ENVIRONMENT))
 endef
 
 $(eval $(call trial_stage,2_1_floorplan,$(TRIAL_SYNTH),flow/trial_floorplan.tcl,floorplan))
 $(eval $(call trial_stage,2_2_power_grid,$(TRIAL_FLOW_OUT)/2_1_floorplan.odb,flow/trial_power_grid.tcl,power_grid))
 $(eval $(call trial_stage,2_3_scan_swap,$(TRIAL_FLOW_OUT)/2_2_power_grid.odb,flow/scan_swap.tcl,scan_swap))
-$(eval $(call trial_stage,3_1_global_place,$(TRIAL_FLOW_OUT)/2_3_scan_swap.odb,flow/trial_global_place.tcl,global_place))
+$(eval $(call trial_stage,3_1_global_place,$(TRIAL_FLOW_OUT)/2_3_scan_swap.odb,flow/trial_global_place.tcl,global_place,\
+  flow/trial_ready_trees.tcl))
 $(eval $(call trial_stage,3_2_detail_place,$(TRIAL_FLOW_OUT)/3_1_global_place.odb,flow/detail_place.tcl,detail_place))
 $(eval $(call trial_stage,4_1_cts,$(TRIAL_PLACED).odb,flow/trial_cts.tcl,cts,flow/trial_clock.tcl))
 $(eval $(call trial_stage,5_1_global_route,$(TRIAL_FLOW_OUT)/4_1_cts.odb,flow/trial_global_route.tcl,global_route,\

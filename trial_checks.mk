@@ -43,7 +43,7 @@ block_view_lib = $(TRIAL_BLOCK_VIEWS)/sultana_mdu_$(if $(filter shift,$(1)),shif
 top_spef = $(TRIAL_SPEF_DIR)/$(TRIAL_TOP)_$(1).spef
 block_spef = $(TRIAL_BLOCK_VIEWS)/sultana_mdu_$(1).spef
 
-TRIAL_OWN_CHECKS := trial-flat-timing trial-check-clock trial-block-drop trial-pin-access trial-antenna
+TRIAL_OWN_CHECKS := trial-flat-timing trial-check-clock trial-block-drop trial-pin-access trial-antenna trial-budgets
 
 .PHONY: trial-own-checks $(TRIAL_OWN_CHECKS)
 
@@ -176,9 +176,9 @@ trial-antenna:
 	@python3 scripts/antenna_markers.py $(TRIAL_CHECKS_OUT)/antenna/antenna.lyrdb
 
 # BUDGETS AS USED
-# Each boundary class's share of its port budget on the neighbors' side, at the slow corner in func, by the view.
-# A report, not a check: the budgets bind the chip's neighbors, and the trial's stages are models of them. L is the
-# block's mean latency over all its registers from its clock pin, by make trial-block-latency.
+# Each boundary class's share of its port budget on the neighbors' side, at the slow corner in func, by the view. It
+# fails when any class takes more than its budget. L is the block's mean latency over all its registers from its clock
+# pin, by make trial-block-latency.
 BLOCK_MEAN_LATENCY_SLOW ?= 1.334
 
 .PHONY: trial-budgets
@@ -189,5 +189,8 @@ trial-budgets: | $(TRIAL_CHECKS_OUT)/timing
 	  LIB_FILES="$(TRIAL_LIBS_slow)" TOP_NETLIST=$(TRIAL_NETLIST) TOP_SPEF=$(call top_spef,slow) \
 	  TOP_SDC=$(TRIAL_SDC_func) BLOCK_LIB=$(call block_view_lib,func,slow) \
 	  sta -no_splash -threads $(TRIAL_CHECK_THREADS) -exit scripts/trial_budgets.tcl \
-	  > $(TRIAL_CHECKS_OUT)/budgets/budgets.log 2>&1 || { grep -E '^Error' $(TRIAL_CHECKS_OUT)/budgets/budgets.log; exit 1; }
-	@grep '^BUDGET' $(TRIAL_CHECKS_OUT)/budgets/budgets.log
+	  > $(TRIAL_CHECKS_OUT)/budgets/budgets.log 2>&1; status=$$?; \
+	  grep -E '^(BUDGET|Error)' $(TRIAL_CHECKS_OUT)/budgets/budgets.log; \
+	  grep -q '^TRIAL BUDGETS PASS' $(TRIAL_CHECKS_OUT)/budgets/budgets.log && test $$status -eq 0 \
+	    || { echo "TRIAL BUDGETS FAIL"; exit 1; }
+	@echo "TRIAL BUDGETS PASS"

@@ -270,6 +270,8 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+source flow/trial_ready_trees.tcl
+
 # DESIGN RULES
 # Also builds the buffer trees of scan_en and the reset, and repeats the wires across the gap.
 estimate_parasitics -placement

@@ -58,3 +58,9 @@ set clock_windows {slow {mean {-0.10 0.10} each {-0.15 0.15}} fast {mean {-0.05 
 set stem_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_stems {block fetch search}           ;# where buffers may go: ahead of the block's clock pin or a strip's subtree
 set stem_most 4                               ;# buffers that may be put ahead of each
+
+# READY TREES
+set ready_tree_pins {cur_ready prv_ready bgi_ready cmd_ready}
+set ready_tree_fanout 8
+set ready_tree_leaf_cell sg13g2_buf_4
+set ready_tree_trunk_cell sg13g2_buf_8

@@ -69,6 +69,7 @@ step trial-flow make trial-place
 step trial-gds make trial-gds
 step trial-clock make trial-parasitics trial-check-clock
 step trial-pin-access make trial-pin-access
+step trial-budgets make trial-budgets
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

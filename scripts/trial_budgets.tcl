@@ -39,6 +39,7 @@ proc pin_arrival {pin} {
   list $found $slack
 }
 
+set over {}
 set table [open $out/budgets.tsv w]
 puts $table "class\tbudget_ns\tdirection\tused_ns\tpin"
 puts [format "BUDGET reference R = a %.3f + L %.3f = %.3f ns" [expr {$reference - $latency}] $latency $reference]
@@ -55,5 +56,15 @@ foreach {class budget direction} $budgets {
   puts [format "BUDGET %-20s %s %.1f ns, used %.3f ns (%.0f%%) at %s" $class $direction $budget $used \
     [expr {100.0 * $used / $budget}] $pin]
   puts $table [join [list $class $budget $direction [format %.4f $used] $pin] \t]
+  if {$used > $budget} {
+    lappend over $class
+  }
 }
 close $table
+
+if {[llength $over]} {
+  puts "BUDGET over: [join $over {, }]"
+  puts "TRIAL BUDGETS FAIL"
+  exit 1
+}
+puts "TRIAL BUDGETS PASS"

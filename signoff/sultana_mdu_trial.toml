@@ -111,3 +111,10 @@ build = "python3 tests/faults/trial_wire_cut.py build/trial/flow/6_1_final.def u
 command = "make trial-pin-access"
 says = "TRIAL PIN ACCESS FAIL"
 needs = ["build/trial/flow/6_1_final.def", "build/trial/flow/5_2_detail_route.drc.rpt"]
+
+[[fault]]
+name = "trial_ready_tree_loaded"
+build = "python3 tests/faults/trial_ready_tree_loaded.py build/trial/parasitics/sultana_mdu_trial_slow.spef"
+command = "make trial-budgets"
+says = "TRIAL BUDGETS FAIL"
+needs = ["build/trial/flow/6_1_final.v", "build/trial/parasitics/sultana_mdu_trial_slow.spef", "build/views/sultana_mdu/sultana_mdu_slow.lib"]
