@@ -117,15 +117,15 @@ sultana_mdu_m512,wire_length_um,2.41156e+06
 sultana_mdu_trial,bench_ctu_cycles,258
 sultana_mdu_trial,bench_lanes,16
 sultana_mdu_trial,bench_latency_cycles,97
-sultana_mdu_trial,cell_area_um2,123325
+sultana_mdu_trial,cell_area_um2,125010
 sultana_mdu_trial,core_area_um2,7.57405e+06
 sultana_mdu_trial,die_area_um2,7.69287e+06
 sultana_mdu_trial,excepted_endpoints,0
 sultana_mdu_trial,exceptions,3
-sultana_mdu_trial,hold_slack_ns,0.135113
+sultana_mdu_trial,hold_slack_ns,0.153166
 sultana_mdu_trial,period_ns,8.333
-sultana_mdu_trial,power_mw,142.723
-sultana_mdu_trial,setup_slack_ns,1.36267
+sultana_mdu_trial,power_mw,142.599
+sultana_mdu_trial,setup_slack_ns,0.787974
 sultana_mdu_trial,synth_cells,4637
 sultana_mdu_trial,timed_endpoints,9556
-sultana_mdu_trial,wire_length_um,388755
+sultana_mdu_trial,wire_length_um,374835
