@@ -22,7 +22,9 @@ requirements, the interface specification, the test protocol and the SRAM's Libe
 107 from the derivative's runs and checks. Cases 108 to 114 come from a review of the plan's section Integration trial,
 given the requirements, the interface specification, the integration notes, the block's constraints and its hand-off
 views, worked on a model top with a drive-1 neighbor register on each of the block's pins, timed by the view and
-flat.
+flat. Cases 115 to 122 come from the trial's runs. Cases 123 to 129 come from tracing the trial's two M4.d markers
+and a review of that trace, given the trace, every configuration's DEF and GDS, the trial's DRC copy and the DRC runs
+with the kit's extra rules, and from the runs that brought the trial's readies within their budgets.
 
 .. list-table::
    :header-rows: 1
@@ -835,17 +837,20 @@ flat.
      - minor
      - A limit of the sign-off command, stated in the README. The project's flat timing times mode ``shift`` with the
        block's shift views, by the view and flat. A sign-off run with the shift views named by ``-D`` passes every
-       shift item and fails func, so it judges shift alone.
-     - ``make trial-flat-timing``, run 97
+       shift item and fails func, so it judges shift alone. ``signoff/pending`` lists it as a ``tool:`` row under the project's own key
+       ``trial_shift_views:timing``, which the command takes without a change of verdict (run 104).
+     - ``make trial-flat-timing``, runs 97 and 103
    * - 120
      - The top's DRC runs the kit's extra rules, since the top has fewer than 10,000 cells. They mark two Metal4
        patches of 0.142 um2 against M4.d's 0.144 um2 inside the released block, at block (344.515, 1402.025) and
-       (266.34, 1402.025), in via stacks under its north pins. The block's own sign-off, over 10,000 cells, runs the
+       (266.34, 1402.025), in via stacks under its north pins. The block's own sign-off, over 10,000 cells, ran the
        main rules only. The block is a black box at the top, so the markers are not counted there.
      - minor
-     - Not fixed here: the block's layout stays as released. The fix, and the block's sign-off with the extra rules,
-       belong to a base release of its own.
-     - the top's DRC in run 98 (``drc/extra5.lyrdb``)
+     - Traced: the released block is clean with the extra rules (run 102), and the markers come from the command's
+       copy of the trial's GDS, which keeps the black box's metal within about 3 um of the top's shapes and no cut.
+       It kept these two router patches but not the via landings that bring them to 0.1449 um2. The layout stays as
+       released (the trace is in the run record DRC with the extra rules).
+     - run 102 (base alone), run 104 (the trial's DRC)
    * - 121
      - After placement, before the clock tree, setup misses by 6.87 ns (run 96) and 8.52 ns (run 97) on the reset
        into the fetch strip's synchronizer: a recovery check from the south port round the block, through a chain
@@ -861,6 +866,61 @@ flat.
        chain of 15 buffers of fanout 8, 4.3 ns long, since the path met timing: the block's ready leaves 2.5 ns after
        its pin, well inside its own part. The plan had estimated 0.9 ns for this fanout.
      - minor
-     - Not changed in the trial, whose stages model the neighbors. The integration notes tell the chip to drive each
-       ready's fanout as a tree within 3.3 ns.
-     - ``make trial-budgets``, run 97
+     - The layout's constraints give each of the block's outputs the neighbors' side of its budget, and each wide net
+       of a ready's cone gets a buffer tree by location. The readies then use 2.156 ns (65%), and every class is
+       within its budget. ``make trial-budgets`` fails on a class over its budget.
+     - ``make trial-budgets``: fails on run 97, passes on run 103
+   * - 123
+     - Every configuration's sign-off ran the kit's main DRC rules only (``extra_rules = false``). The extra rules
+       had run once, outside sign-off, on four of the seven blocks, and never on the low-power revision, the speed
+       grade or the memory derivative.
+     - serious
+     - Every configuration's sign-off runs the whole deck. make signoff starts the runs side by side, since each DRC
+       with the extra rules takes most of an hour.
+     - run 105
+   * - 124
+     - Five DRC runs with the extra rules side by side, with other sign-off runs, ran the machine out of memory: four
+       ended with ``klayout exited with -9`` after over an hour. Each part of the deck holds 2 to 5 GB.
+     - minor
+     - make signoff starts at most ``SIGNOFF_JOBS`` runs at once (4 by default, two parts each), and make drc-only
+       the same.
+     - runs 102 and 105
+   * - 125
+     - The trace first read the DRC copy as keeping the black box's top-cell shapes and no via cell. It keeps any
+       metal, via landings included, within about 3 um of the top's own shapes on the same layer. The two marked
+       patches lie 2.905 and 3.009 um from the top's nearest Metal4 and their landings 3.115 and 3.211 um. Eight other
+       patches in the band kept their landings.
+     - minor
+     - The run record gives the corrected reading. The reach was read off the copy, not from the command.
+     - run 102, the trial's ``drc/checked.gds``
+   * - 126
+     - The same shape near other edges: the router's patches that reach the minimum area only with a via landing.
+       The base has 62 on Metal3 and 31 on Metal4 within 10 um of its north edge, the compact 4 and 2, the memory
+       derivative 2 and 11, the south edges Metal3 only. The compact ECO revision's 757 new patches lie away from the
+       edges, and none stands on its own. At the trial's 616 pins the top's wire and the pin merge to more than the
+       minimum area, width and notch.
+     - minor
+     - No DEF has a patch under the minimum with its landings, so no configuration's own DRC can mark one. Only a
+       black-box copy can split a patch from its landing.
+     - the DRC of every configuration, run 105
+   * - 127
+     - The speed grade has one such patch, ``bgo_data[98]`` (0.104 um2), 2.915 um from a pin with its landing at
+       3.335 um. A top with its wire 0.1 to 0.2 um closer to that pin than the trial's would get the same marker from
+       the copy.
+     - minor
+     - Nothing in the block. No trial uses the speed grade, and the integration notes say how such a marker arises.
+     - estimate from the DEF, not a run
+   * - 128
+     - The neighbors' budgets at the block's inputs can't be given to the layout: an output delay on a pin of the
+       block ends the paths there and takes the view's own checks off it, and the router stops on it. The layout sees
+       the budgets on the block's outputs only.
+     - minor
+     - The inputs use 29 to 38% of their budgets. ``make trial-budgets`` judges every class, inputs included.
+     - ``make trial-budgets``, run 103
+   * - 129
+     - With the budgets alone, before the trees, the layout missed the neighbors' clock window at the slow corner
+       (mean +0.123 ns against +0.10 ns) by sign-off's extraction, while the flow's estimate gave +0.066 ns. The trees'
+       layout passes at +0.060 ns, but the estimate and the extraction still differ by about 0.06 ns there.
+     - minor
+     - Open: the clock stems are chosen on the flow's estimate, and the check on sign-off's extraction is the judge.
+     - ``make trial-check-clock``, run 103

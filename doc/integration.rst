@@ -916,17 +916,29 @@ the trial found it:
   no marker, from stages placed straight over the north pins on the pins' own 4.80 um pitch. The block's abstract
   carries antenna areas for its pins, and the top's antenna repair added 16 diodes; the kit's antenna deck, with
   the allowance for drivers joined only by a higher metal taken out, found no marker on the merged GDS.
-- **Budgets as used.** Counted from the block's mean arrival at all its registers, at the slow corner by the view,
-  the neighbors' side of the north inputs used 1.03 to 1.25 ns of their 3.3 ns, and over 1,000 um of repeated wire
-  ``cmd`` used 1.94 ns of 4.2 ns and ``dec_ready`` 1.33 ns of 4.5 ns. The outputs used most of theirs: ``bgo`` 3.10
-  of 3.3 ns, ``cmd_ready`` 3.96 of 4.2 ns, ``dec`` 3.36 of 4.5 ns, and the fetch stages' readies 5.16 ns, where
-  repair chained the ready's fanout to 258 skid muxes through 15 buffers; timing met only because the block's ready
-  leaves 2.5 ns after its pin. The chip's fetch engine must drive each ready's fanout as a tree within 3.3 ns. The
-  setup slacks by the view were 4.20 to 4.39 ns on the north inputs, 1.68 ns on the readies and 2.64 ns on ``bgo``,
-  and 3.32 to 4.33 ns on motion search's classes; hold at the fast corner was 0.28 ns and more. Flat
-  timing with the block's netlist and extraction agrees with the view within 0.006 ns in every class but
-  ``bgo_ready``, where the view lumps the block's 0.213 pF input wire at the pin and reads 0.058 ns more setup and
-  0.056 ns less hold.
+- **Budgets as used.** Counted from the block's mean arrival at all its registers, at the slow corner by the view, the
+  trial's neighbors use 29 to 38% of every input budget and 51 to 65% of every output budget (run 103). The fetch
+  stages meet theirs as follows, and a chip's fetch engine can do the same:
+
+  - Each stage is a two-entry register slice. Its ready from the block steers the enables and skid muxes of 258
+    flops spread over about 700 um of the strip above the block's pins.
+  - The stage's layout is given the block's outputs as leaving their pins at R + T - B, the latest that the block's
+    own budgets allow, where R is the block's mean register arrival, T the period and B the budget (3.3 ns for the
+    fetch classes). Timed by the view alone, the block's ready leaves 2.5 ns after its clock pin, and repair then
+    took the rest of the period: it strung each fanout as a chain of up to 15 buffers, 5.16 ns from the pin.
+  - Each wide net behind the ready is built as a tree by location, eight loads a buffer, in one or two levels. The
+    worst ready path then takes 2.156 ns of its 3.3 ns, through four gates and three tree levels.
+
+  ``cmd_ready`` uses 2.33 of 4.2 ns, ``dec`` 2.30 of 4.5 ns and ``bgo`` 2.09 of 3.3 ns, and over 1,000 um of repeated
+  wire ``cmd`` uses 1.57 ns of 4.2 ns. Flat timing with the block's netlist and extraction agrees with the view within
+  0.048 ns in every class (``bgo_ready``, where the view lumps the block's 0.213 pF input wire at the pin).
+- **DRC at the top.** The block is clean on the kit's whole deck, main and extra rules (run 105). The router meets the
+  minimum metal area at some vias with a patch that reaches 0.144 um2 only together with the via's landings. A check
+  of the top that keeps only part of the block's metal, as the sign-off command does for a black box (its metal within
+  about 3 um of the top's shapes, no cut), can keep such a patch without its landings and mark M4.d. The trial saw
+  two, on ``cur_data[75]`` at block (344.515, 1402.025) and (266.34, 1402.025). In the block's GDS the landings are
+  in place and the block's own DRC has no marker. A DRC of the whole merged GDS, with the block not a black box, was
+  not run.
 - **Shift views.** Time mode ``shift`` with the ``sultana_mdu_shift_*.lib`` views. Sign-off's hardened-block support
   reads one Liberty per macro for every mode, so the trial's shift mode there was timed with the func views; the
   project's flat timing check times shift with the shift views.

@@ -4,7 +4,8 @@ Integration trial
 The top ``sultana_mdu_trial`` holds the released base as ``u_mdu`` between two-entry register stages of its
 neighbors, as the plan's section Integration trial lays out. This record holds its runs: the bench (95), the flow to
 global placement (96), the layout to the GDS with the project's checks (97), its sign-off (98), the probe with the
-memory derivative's abstract (99), and the clean-clone runs of make signoff and make release.
+memory derivative's abstract (99), the clean-clone runs of make signoff and make release (100, 101), the fetch
+readies brought within their budgets (103) with their sign-off (104), and the clean-clone runs of release 1.8.
 
 Run 95: the top's bench
 -----------------------
@@ -453,3 +454,169 @@ records and tool notes.
     TRIAL BLOCK DROP PASS
     TRIAL PIN ACCESS PASS
     TRIAL ANTENNA PASS
+
+Run 103: the readies within their budgets
+-----------------------------------------
+
+Run 97's fetch stages used 5.16 ns of their readies' 3.3 ns (review case 122): the layout saw only the block's
+Liberty view, whose ready leaves its pin 2.5 ns after the block's clock, and the rest of the period let repair lay
+each ready's fanout out as a chain along the row. Two changes, commit 5fa6e60:
+
+- The layout reads ``constraints/trial_layout.sdc``: the functional constraints, and on each of the block's outputs an
+  input delay that makes it leave its pin at R + T - B, counted from the block's mean register arrival
+  R = a(u_mdu/clk) + L with L = 1.334 ns. Placement and repair then see the neighbors' budget B on every path that
+  reads the block. The block's inputs get none: an output delay there would end their paths and take the view's own
+  setup and hold checks off those pins, and the router stops on it.
+- After the second placement the buffers in each ready's cone are taken out, and every net of the cone with more than
+  eight loads gets a tree by location (``flow/trial_ready_trees.tcl``). Each stage has four to seven such nets, 30 to
+  133 loads each, given 1 or 2 levels of buffers::
+
+    READY TREE cur_ready: 526 nets in the cone, 148 buffers taken out; trees: 131 loads, 2 levels, 20 buffers; ...
+    READY TREE prv_ready: 524 nets in the cone, 104 buffers taken out; trees: 130 loads, 2 levels, 20 buffers; ...
+
+The input delay alone, without the trees, brought the readies to 2.833 ns (86%): repair upsized the chain but kept it.
+With both, the worst ready path runs through four gates and three tree levels. ``make trial-budgets`` fails when a
+class uses more than its budget; on run 97's layout (run 97's DEF and extraction, kept outside the repository) it
+fails, and on this one it passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Budget
+     - Run 97
+     - Run 103
+   * - ``cur``, ``prv``, ``bgi`` in
+     - 3.3 ns
+     - 1.031 to 1.183 ns
+     - 1.119 to 1.241 ns
+   * - ``bgo_ready`` in
+     - 3.3 ns
+     - 1.246 ns
+     - 1.258 ns
+   * - readies out
+     - 3.3 ns
+     - 5.161 ns (156%)
+     - 2.156 ns (65%)
+   * - ``bgo`` out
+     - 3.3 ns
+     - 3.104 ns (94%)
+     - 2.090 ns (63%)
+   * - ``cmd`` in
+     - 4.2 ns
+     - 1.935 ns
+     - 1.572 ns
+   * - ``cmd_ready`` out
+     - 4.2 ns
+     - 3.957 ns (94%)
+     - 2.326 ns (55%)
+   * - ``dec`` out
+     - 4.5 ns
+     - 3.359 ns
+     - 2.298 ns
+   * - ``dec_ready`` in
+     - 4.5 ns
+     - 1.328 ns
+     - 1.292 ns
+
+::
+
+    BUDGET fetch_ready_out      out 3.3 ns, used 5.161 ns (156%) at u_mdu/prv_ready     (run 97)
+    BUDGET over: fetch_ready_out
+    TRIAL BUDGETS FAIL
+    BUDGET fetch_ready_out      out 3.3 ns, used 2.156 ns (65%) at u_mdu/prv_ready      (run 103)
+    TRIAL BUDGETS PASS
+
+A planted fault, thirty times the extracted capacitance on the prv ready tree's nets
+(``tests/faults/trial_ready_tree_loaded.py``), fails the check. The reference moved with the tree: the block's clock
+pin is now reached at 1.131 ns at the slow corner, against 0.691 ns in run 97, since the clock tree builder gave the
+new placement a deeper trunk; the neighbors follow it by the plan's target. The layout's other checks, on the
+extraction as sign-off extracts it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 97
+     - Run 103
+   * - neighbors' clock, mean from T
+     - +0.030 ns slow, -0.010 ns fast
+     - +0.060 ns slow, -0.004 ns fast
+   * - flat timing against the view
+     - within 0.058 ns (``bgo_ready``)
+     - within 0.048 ns (``bgo_ready``, shift)
+   * - block drop from TopVia2 only
+     - 0.095% VDD, 0.115% VSS
+     - 0.095% VDD, 0.115% VSS
+   * - pin access
+     - 616 of 616 pins, 620 of 620 ports
+     - 616 of 616 pins, 620 of 620 ports
+   * - router and antenna violations
+     - 0 and 0
+     - 0 and 0
+   * - cells placed (the block aside)
+     - 6,261
+     - 6,306
+   * - final DEF, netlist
+     - b654a425, cb1269a1
+     - d34ef1dd, 91c14c14
+
+A first layout with the input delays alone missed the clock check at the slow corner (mean +0.123 ns against the
++0.10 ns window, with sign-off's extraction; the flow's own estimate said +0.066 ns). The layout with the trees passes
+it at +0.060 ns, but the flow's estimate and sign-off's extraction still differ by about 0.06 ns there, which leaves
+little room.
+
+.. image:: sultana_mdu_trial_routed.png
+   :width: 600
+   :alt: the trial's routed layout, run 103
+
+Run 104: the top's sign-off on that layout
+------------------------------------------
+
+The figures were recorded at commit 6d3f046 by the command's runs of every check that gives a figure, with the base's
+passing run of release 1.7 for the block, since a recorded run of the whole takes an hour and the clean-clone runs
+waited on the record. DRC, LVS, levels and faults give no figure and were left out of the recording run. A first full
+run of the same configuration was stopped at 44 minutes, because the clean-clone runs beside it needed the memory. A
+second, at ``-j 3`` with the same block run, gave SIGNOFF PASS with every check, DRC with the extra rules in 2,976 s,
+faults 6 of 6 with the budgets fault, and the record within 2% of the figures just written. ``signoff/pending`` held
+the two rows of the project's own keys in that run (see below), and the verdict is unchanged by them::
+
+    PASS  lvs          10 of 10 items passed, 966 s
+    PASS  drc          3 of 3 items passed, 2976 s
+            note: black boxes, not checked inside: sultana_mdu (passed in .../build/signoff/sultana_mdu/report.json)
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 349 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sultana_mdu_trial: 31 passed; not applicable: frozen, rebuilt, goals
+
+The DRC copy marks the same two M4.d patches inside the black box as in run 98, at the same places, and they are not
+counted (the run record DRC with the extra rules traces them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 98
+     - Run 104
+   * - setup, by the view
+     - +1.363 ns
+     - +0.788 ns, ``rst_n``'s recovery into the fetch synchronizer
+   * - hold, by the view
+     - +0.135 ns
+     - +0.153 ns
+   * - flat setup and hold (make trial-flat-timing)
+     - +1.153 ns, +0.032 ns
+     - +0.788 ns, +0.032 ns
+   * - cell area
+     - 123,325 um2
+     - 125,010 um2
+   * - wire
+     - 388,755 um
+     - 374,835 um
+   * - power
+     - 142.7 mW
+     - 142.6 mW
+
+Setup fell by 0.575 ns. The worst path is now the reset's recovery from its south port round the block into the
+fetch strip's synchronizer, whose port delay counts from the mean clock arrival at the top's registers; the clock
+trunk is about 0.45 ns deeper than in run 97. The path was not traced further.
