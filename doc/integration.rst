@@ -621,7 +621,7 @@ What differs at the boundary:
 - The clock reaches the registers about 0.43 ns later at the slow corner and 0.18 ns later at the fast corner, since
   every gated branch has the gate and its subtree in it. The port budgets count from the mean clock arrival, so the
   budgets are the base's, but the revision's Liberty views differ from the base's in every arc: outputs change later
-after the clock edge at the pin, and inputs must be held longer after it.
+  after the clock edge at the pin, and inputs must be held longer after it.
   A chip that balances its own tree to the block's clock pin must take the revision's views, not the base's.
 - The input registers of ``cur``, ``prv`` and ``bgi`` load only when their stream's ``valid`` and ``ready`` are both
   high. The ``valid`` pins therefore also drive the gates' enables, whose setup is checked at the gate, earlier than

@@ -113,6 +113,48 @@ landing, near each block edge, and at the trial's 616 pin landings:
 By this count no DEF has a patch that stays under the minimum with its landings, so no configuration's own DRC can mark
 one. That is arithmetic on the DEFs; the DRC verdicts are runs 102 and 105.
 
+Every sign-off with the whole deck (run 105)
+--------------------------------------------
+
+``make signoff`` in a clean clone of commit 6d3f046, with ``SIGNOFF_JOBS=4 SIGNOFF_THREADS=2
+TRIAL_SIGNOFF_THREADS=2``, ran every configuration's sign-off with the main and extra rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - DRC
+   * - base
+     - SIGNOFF PASS, 31 checks
+     - 5,944 s
+   * - ECO revision
+     - SIGNOFF PASS, 31 checks
+     - 5,858 s
+   * - compact
+     - SIGNOFF PASS, 31 checks
+     - 4,369 s
+   * - compact ECO revision
+     - SIGNOFF OPEN, its setup row alone
+     - 4,539 s
+   * - low-power revision
+     - SIGNOFF PASS, 31 checks
+     - 4,472 s
+   * - speed grade
+     - SIGNOFF PASS, 31 checks
+     - 5,134 s
+   * - memory derivative
+     - SIGNOFF PASS, 31 checks
+     - 3,435 s
+   * - ``sultana_mdu_trial``
+     - SIGNOFF PASS, 31 checks
+     - 5,172 s
+
+Every DRC passed with no counted marker. At two threads a run's extra rules go to one part on one core, so each DRC
+took 57 to 99 minutes; at three threads and more they split into six parts, and the base's took 41 minutes at four
+(run 102) and the trial's 50 minutes at three (run 104). Four runs side by side with their checks filled 44 of the
+machine's 47 GB, and a release run beside them (started in a second clone) was stopped to leave the room.
+
 Earlier runs of the extra rules
 -------------------------------
 

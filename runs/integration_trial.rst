@@ -5,7 +5,8 @@ The top ``sultana_mdu_trial`` holds the released base as ``u_mdu`` between two-e
 neighbors, as the plan's section Integration trial lays out. This record holds its runs: the bench (95), the flow to
 global placement (96), the layout to the GDS with the project's checks (97), its sign-off (98), the probe with the
 memory derivative's abstract (99), the clean-clone runs of make signoff and make release (100, 101), the fetch
-readies brought within their budgets (103) with their sign-off (104), and the clean-clone runs of release 1.8.
+readies brought within their budgets (103) with their sign-off (104), and the clean-clone sign-off run of that
+work (105).
 
 Run 95: the top's bench
 -----------------------
@@ -620,3 +621,33 @@ counted (the run record DRC with the extra rules traces them).
 Setup fell by 0.575 ns. The worst path is now the reset's recovery from its south port round the block into the
 fetch strip's synchronizer, whose port delay counts from the mean clock arrival at the top's registers; the clock
 trunk is about 0.45 ns deeper than in run 97. The path was not traced further.
+
+Run 105: make signoff in a clean clone
+--------------------------------------
+
+``make signoff`` in a clean clone of commit 6d3f046, with ``SIGNOFF_JOBS=4 SIGNOFF_THREADS=2
+TRIAL_SIGNOFF_THREADS=2``, every configuration's DRC with the kit's extra rules. It took 3 h 47 min, most of it in
+the extra rules on one core a run (the run record DRC with the extra rules gives each configuration's time).
+
+- SIGNOFF PASS on the base, the ECO revision, the compact, the low-power revision, the speed grade, the memory
+  derivative and ``sultana_mdu_trial`` (31 checks each), and SIGNOFF OPEN on the compact ECO revision with its setup
+  row alone.
+- Every own check passed, the trial's six with the budgets check among them.
+- ``make layout-digest``, ``lp-layout-digest``, ``fast-layout-digest`` and ``m512-layout-digest`` gave the final DEF,
+  netlist and GDS of the seven block configurations equal to release 1.7's (run 100), and the trial's final DEF and
+  netlist equal to run 103's (d34ef1dd, 91c14c14).
+
+::
+
+    SIGNOFF PASS sultana_mdu_trial: 31 passed; not applicable: frozen, rebuilt, goals
+    TRIAL FLAT TIMING PASS
+    TRIAL CLOCK CHECK PASS
+    TRIAL BLOCK DROP PASS
+    TRIAL PIN ACCESS PASS
+    TRIAL ANTENNA PASS
+    BUDGET fetch_ready_out      out 3.3 ns, used 2.156 ns (65%) at u_mdu/prv_ready
+    TRIAL BUDGETS PASS
+
+``make release`` of the same commit was started in a second clone beside it and stopped after the base's and the ECO
+revision's release runs had passed, because the runs with the extra rules needed the machine's memory. The release
+bars were not run on the rest, nor on the trial's new layout.
