@@ -154,6 +154,9 @@ Every DRC passed with no counted marker. At two threads a run's extra rules go t
 took 57 to 99 minutes; at three threads and more they split into six parts, and the base's took 41 minutes at four
 (run 102) and the trial's 50 minutes at three (run 104). Four runs side by side with their checks filled 44 of the
 machine's 47 GB, and a release run beside them (started in a second clone) was stopped to leave the room.
+The release run was then made alone in the clone of run 105 (run 106 of the run record *Integration trial*). Its
+``--release`` left the extra rules out on the six blocks that pass, whose DRC then took 744 to 1,354 s, and ran them
+on the trial in 3,314 s at three threads.
 
 Earlier runs of the extra rules
 -------------------------------

@@ -651,3 +651,58 @@ the extra rules on one core a run (the run record DRC with the extra rules gives
 ``make release`` of the same commit was started in a second clone beside it and stopped after the base's and the ECO
 revision's release runs had passed, because the runs with the extra rules needed the machine's memory. The release
 bars were not run on the rest, nor on the trial's new layout.
+The release bars were then run in the clone of run 105 (run 106).
+
+Run 106: make release
+---------------------
+
+``make release`` in the clone of run 105, brought to commit d350ab7, with ``SIGNOFF_JOBS=4 SIGNOFF_THREADS=3
+TRIAL_SIGNOFF_THREADS=3``. The commits after 6d3f046 change only the project's own pending rows, tool notes,
+documents and run records, so make rebuilt nothing and went straight to the command runs. It took 108 minutes.
+
+- SIGNOFF PASS under the release bars on the base, the ECO revision, the compact, the low-power revision, the speed
+  grade, the memory derivative and ``sultana_mdu_trial``, 31 checks each, and no release run for the compact ECO
+  revision, which has an open item.
+- The command's ``--release`` left the extra rules out on the six blocks, which have over 10,000 cells, and ran them on
+  the trial. Their full runs with the extra rules are those of run 105.
+- Every own check passed, the trial's budgets check among them, with the same figures as run 105.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - DRC under the release bars
+   * - base
+     - 865 s, main rules
+   * - ECO revision
+     - 1,164 s, main rules
+   * - compact
+     - 744 s, main rules
+   * - low-power revision
+     - 834 s, main rules
+   * - speed grade
+     - 1,354 s, main rules
+   * - memory derivative
+     - 818 s, main rules
+   * - ``sultana_mdu_trial``
+     - 3,314 s, main and extra rules
+
+::
+
+    PASS  drc          3 of 3 items passed, 3314 s
+            note: black boxes, not checked inside: sultana_mdu (passed in build/release/sultana_mdu/report.json)
+    SIGNOFF PASS sultana_mdu_trial: 31 passed; not applicable: frozen, rebuilt, goals
+    SIGNOFF PASS sultana_mdu: 31 passed; not applicable: frozen, rebuilt, levels
+    TRIAL BUDGETS PASS
+
+The trial's mutant check passed its bar with five survivors, the same five as in runs 100, 101, 104 and 105: three
+of the thirty mutants drawn from all of the top's RTL and two of the twenty control mutants. Each lies in the block's
+RTL:
+
+::
+
+    survivor 6 (all): rtl/mdu_command.sv:106: u_mdu.u_classifier.ctx_slot[30] stuck at 0 (Yosys's $aldff, pin Q, bit 3 of 7)
+    survivor 20 (all): rtl/mdu_ingest.sv:239: 'class_hold || credit_hold' stuck at 0 in 'data_ready && (class_hold || credit_hold)', in the logic of u_mdu.u_ingest.stall_next
+    survivor 28 (all): rtl/mdu_classifier.sv:122: u_mdu.u_classifier.block_count is never reset
+    survivor 95 (control): rtl/mdu_ingest.sv:103: 'accept[s] && port_last[s]' inverted, in the logic of u_mdu.u_ingest.port_slot_q
+    survivor 102 (control): rtl/mdu_classifier.sv:370: the value after 'if (sums_valid && first_pair) begin' inverted, in the logic of u_mdu.u_classifier.collecting
