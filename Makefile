@@ -205,6 +205,16 @@ COMMAND_DECODER_ARGS ?= +seed=1
 command-decoder: | $(SIMULATION_OUT)
 	$(call rtl_bench,command_decoder,command_decoder_tb,$(RTL_FILES),COMMAND DECODER,$(COMMAND_DECODER_ARGS))
 
+# Two directed runs from the bench's own stimulus. header_order offers each CTU's header 3 to 70 cycles late while
+# the previous CTU is still in process and fails any beat taken before its header. stall_latency holds dec_ready low
+# for 900 cycles and judges the 100-cycle bound on the CTUs that start after it, which a block that keeps taking
+# beats while its read is held would exceed.
+.PHONY: port-rules
+
+port-rules: | $(SIMULATION_OUT)
+	$(call rtl_bench,port_rules_header_order,port_rules_tb,$(RTL_FILES),PORT RULES,+test=header_order)
+	$(call rtl_bench,port_rules_stall_latency,port_rules_tb,$(RTL_FILES),PORT RULES,+test=stall_latency)
+
 # The bench runs with a checker bound into every SRAM macro. A bank clocked on the falling edge passes every
 # zero-delay test at the ports, so the checker fails any change of A_DOUT away from a rising edge of clk.
 .PHONY: sram-read-check
@@ -287,7 +297,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= 2
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS := check-floorplan check-layout check-clock reset-xcheck scan-sim sram-read-check stopped-read-reset \
-  command-decoder
+  command-decoder port-rules
 TRIAL_SIGNOFF_THREADS ?= 4
 BLOCK_CONFIGS := sultana_mdu:signoff/sultana_mdu.toml sultana_mdu_eco:signoff/sultana_mdu_eco.toml \
   sultana_mdu_compact:signoff/sultana_mdu_compact.toml sultana_mdu_compact_eco:signoff/sultana_mdu_compact_eco.toml \

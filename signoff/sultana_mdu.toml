@@ -88,6 +88,16 @@ command = "make command-decoder"
 says = "COMMAND DECODER FAIL"
 
 [[fault]]
+patch = "tests/faults/stall_ignores_holds.patch"
+command = "make port-rules"
+says = "PORT RULES FAIL"
+
+[[fault]]
+patch = "tests/faults/cur_port_slot_advances.patch"
+command = "make port-rules"
+says = "PORT RULES FAIL"
+
+[[fault]]
 patch = "tests/faults/scan_order_swapped.patch"
 command = "make scan-sim SCAN_NETLIST=build/flow/6_1_final.v"
 says = "SCAN SIM FAIL"
