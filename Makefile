@@ -207,13 +207,21 @@ command-decoder: | $(SIMULATION_OUT)
 
 # Two directed runs from the bench's own stimulus. header_order offers each CTU's header 3 to 70 cycles late while
 # the previous CTU is still in process and fails any beat taken before its header. stall_latency holds dec_ready low
-# for 900 cycles and judges the 100-cycle bound on the CTUs that start after it, which a block that keeps taking
+# for 1,800 cycles and judges the 100-cycle bound on the CTUs that start after it, which a block that keeps taking
 # beats while its read is held would exceed.
 .PHONY: port-rules
 
 port-rules: | $(SIMULATION_OUT)
 	$(call rtl_bench,port_rules_header_order,port_rules_tb,$(RTL_FILES),PORT RULES,+test=header_order)
 	$(call rtl_bench,port_rules_stall_latency,port_rules_tb,$(RTL_FILES),PORT RULES,+test=stall_latency)
+
+# The same runs on the low-power revision's and the memory derivative's RTL. The speed grade's RTL is the base's.
+.PHONY: revision-port-rules
+revision-port-rules:
+	@mkdir -p $(LP_OUT)/checks $(M512_CHECKS)
+	@$(MAKE) --no-print-directory port-rules RTL_FILES="$(LP_RTL_FILES)" SIMULATION_OUT=$(LP_OUT)/checks
+	@$(MAKE) --no-print-directory port-rules RTL_FILES="$(M512_RTL_FILES)" SIMULATION_OUT=$(M512_CHECKS) \
+	  SIMULATION_MACROS="$(M512_MACROS)"
 
 # The bench runs with a checker bound into every SRAM macro. A bank clocked on the falling edge passes every
 # zero-delay test at the ports, so the checker fails any change of A_DOUT away from a rising edge of clk.

@@ -30,6 +30,7 @@ step test-mode-exit make test-mode-exit
 step stopped-read-reset make stopped-read-reset
 step command-decoder make command-decoder
 step port-rules make port-rules
+step revision-port-rules make revision-port-rules
 step scan-sim make scan-sim
 step equivalence make equivalence
 step early make early

@@ -7,7 +7,6 @@ module port_rules_tb;
   localparam int BGO_BEATS = BEATS_PER_CTU + STATE_BEATS;
   localparam int LATENCY_BOUND = 100;
   localparam int RESET_CYCLES = 4;
-  localparam int STALL_CYCLES = 900;            // dec_ready low from reset release
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int CUR = 0;
   localparam int PRV = 1;
@@ -75,6 +74,7 @@ module port_rules_tb;
   real period_ns = 8.333;
   bit late_headers = 1'b0;
   bit dec_stall = 1'b0;
+  int stall_cycles = 1800;                      // dec_ready low from reset release
 
   // PROGRESS
   longint cycle = 0;
@@ -245,6 +245,7 @@ module port_rules_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("stall_cycles=%d", stall_cycles));
     case (test)
       "header_order": late_headers = 1'b1;
       "stall_latency": dec_stall = 1'b1;
@@ -332,7 +333,7 @@ module port_rules_tb;
     end
 
     // SINKS
-    if (dec_stall && stall_end_cycle == 0 && cycle >= RESET_CYCLES + STALL_CYCLES) begin
+    if (dec_stall && stall_end_cycle == 0 && cycle >= RESET_CYCLES + stall_cycles) begin
       stall_end_cycle = cycle;
       dec_ready <= 1'b1;
       $display("INFO dec_ready high from cycle %0d on", cycle);
