@@ -24,7 +24,8 @@ given the requirements, the interface specification, the integration notes, the 
 views, worked on a model top with a drive-1 neighbor register on each of the block's pins, timed by the view and
 flat. Cases 115 to 122 come from the trial's runs. Cases 123 to 129 come from tracing the trial's two M4.d markers
 and a review of that trace, given the trace, every configuration's DEF and GDS, the trial's DRC copy and the DRC runs
-with the kit's extra rules, and from the runs that brought the trial's readies within their budgets.
+with the kit's extra rules, and from the runs that brought the trial's readies within their budgets. Case 130 comes
+from running the trial's surviving mutants through the benches and the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -924,3 +925,13 @@ with the kit's extra rules, and from the runs that brought the trial's readies w
      - minor
      - Open: the clock stems are chosen on the flow's estimate, and the check on sign-off's extraction is the judge.
      - ``make trial-check-clock``, run 103
+   * - 130
+     - Sign-off's mutant check on the trial leaves five survivors, all in the block's RTL, which the records gave
+       only as counts. Two change port behavior that no test checked: readies that stay high while the read is held
+       let a CTU after a ``dec_ready`` stall take 149 cycles against the bound of 100, and one stream's wrong port
+       slot lets it take a CTU's beats before the CTU's header. Two more are caught by ``make command-decoder`` and
+       ``make reset-xcheck``, and one is equivalent.
+     - serious
+     - ``make port-rules`` judges both rules, with a planted fault for each in the base's sign-off. The locked bench
+       is unchanged, so sign-off's mutant check still lists the five.
+     - ``make port-rules``, run 107

@@ -706,3 +706,81 @@ RTL:
     survivor 28 (all): rtl/mdu_classifier.sv:122: u_mdu.u_classifier.block_count is never reset
     survivor 95 (control): rtl/mdu_ingest.sv:103: 'accept[s] && port_last[s]' inverted, in the logic of u_mdu.u_ingest.port_slot_q
     survivor 102 (control): rtl/mdu_classifier.sv:370: the value after 'if (sums_valid && first_pair) begin' inverted, in the logic of u_mdu.u_classifier.collecting
+
+Run 107: the trial's five surviving mutants
+-------------------------------------------
+
+Each survivor was rebuilt as a source-level mutant in a copy of the RTL and run through the block's bench and the
+trial's bench (ten runs each, in the simulator), through the project's own RTL checks, and with every port recorded
+at every edge against the unmutated design. Survivor 6 names the classifier's port, but its net is driven by the
+command decoder's ``ctx_slot`` register. By the synthesized names it is bit 3 of ``T_INTRA`` in context slot 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Effect
+     - Seen at the ports
+     - Caught by
+   * - 6, ``T_INTRA`` bit 3 of slot 0 stuck at 0
+     - CTUs in slot 0 compare the count against ``T_INTRA`` with bit 3 cleared, so ``mode_intra`` is set on
+       foreground 8x8 CUs whose count lies between the two
+     - only when ``T_INTRA`` is written with bit 3 set. The locked bench writes 20, 5 and 32, so none of its runs
+       can show it
+     - ``make command-decoder``: ``ERROR cycle 769: after header: slot 0 holds T_INTRA 69, expected 77``
+   * - 20, the read's holds never stall the inputs
+     - the input readies stay high while the read waits on the classifier or on credits. The buffers stay safe, but
+       after a ``dec_ready`` stall the streams run about 52 beats ahead of the array and stay there
+     - yes. The readies differ in 5 of the 10 runs, and CTUs that start after a stall take 147 to 149 cycles from
+       the last beat to the last record
+     - no earlier test. ``make port-rules`` (``stall_latency``): ``ERROR cycle 1312: CTU 2: last record 149 cycles
+       after its last data beat, bound 100``
+   * - 28, ``block_count`` never reset
+     - the counts keep their old values through reset
+     - no. Every one of the 64 entries is written by the first CTU after a reset before the node array first loads
+       them, so only a scan unload after reset could show it
+     - ``make reset-xcheck`` on the RTL and on the mutant's synthesized netlist: ``register
+       u_classifier.block_count[0] has no reset and holds xx``
+   * - 95, one stream's port slot advances on every beat but the last
+     - that stream's header check reads the wrong context slot, so it takes a CTU's beats before the CTU's header
+       or waits one or two cycles more. The array needs all three streams, so the data outputs are unchanged
+     - yes, at the handshake. All three single-stream forms pass both benches, and the form on every stream fails
+       ``late_headers``
+     - ``make port-rules`` (``header_order``): ``ERROR cycle 268: cur beat 0 of CTU 1 accepted before its header``
+   * - 102, ``collecting`` never set
+     - ``class_ready`` no longer waits on ``collecting``
+     - no. The port traces are equal in all ten runs
+     - none, an equivalent mutant
+
+Survivor 102 is equivalent. ``collecting`` is read only through ``class_ready``, which is used only when the read
+position is at beat 28 of a CTU. At that cycle beats 0 to 27 of that CTU were read in 28 cycles, the five registers
+from the read to the sums have no enable, and so the previous CTU's last pair cleared ``collecting`` at least 22
+cycles earlier. The CTU's own first pair, which sets it, comes from beat 28, after that cycle. The flag is therefore 0
+there in both designs. The equivalence checker did not decide survivors 102 and 28, either with the project's
+settings or from reset with a bounded search of 600 s, so both rest on these arguments.
+
+``make port-rules`` is a directed bench of two runs on the block's RTL, with stimulus of its own (85 records a CTU).
+It passes on the unmutated RTL, where the worst CTU after the stall takes 95 cycles. ``make revision-port-rules`` runs
+the same on the low-power revision's RTL (95 cycles) and the memory derivative's (97 cycles, 99 after the stall). The
+stall was first 900 cycles. On the memory derivative, at 513 cycles a CTU, that left no backlog, and survivor 20's
+edit passed there with 97 cycles. At 1,800 cycles the edit fails the base, the low-power revision and the memory
+derivative with 149 cycles, and the unmutated RTL still passes. Its planted faults are survivor 20
+(``tests/faults/stall_ignores_holds.patch``) and survivor 95 on the ``cur`` stream
+(``tests/faults/cur_port_slot_advances.patch``). Each makes ``make port-rules`` fail, and both are faults of the
+base's sign-off. On the revisions' copies both edits were made by hand once and each failed the run it names, then
+were taken out. The stall run reads the bound as applying to a CTU whose whole life has ``dec_ready`` and
+``bgo_ready`` high, even while an earlier stall has left a backlog. Sign-off's mutant check runs only the locked
+bench, so it still lists the five.
+
+The base's sign-off with the two new faults, at commit a1442bf in the clone of run 105, with ``-j 4``::
+
+    PASS  mutants      2 of 2 items passed, 1609 s
+    PASS  drc          3 of 3 items passed, 1667 s
+    PASS  faults       8 of 8 items passed, 26 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sultana_mdu: 31 passed; not applicable: frozen, rebuilt, levels
+
+A first run, at commit fe41d19 with the 900-cycle stall, failed its mutant and fault checks with ``No space left on
+device``: each copy of the project that those checks make takes about 3 GB, and older clones had filled the disk.
+Its other 29 checks passed. The clones were removed and the run repeated on the final bench, as above. The base's
+mutant check keeps its two survivors, 3 and 9.

@@ -105,3 +105,4 @@ run,record,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC mark
 104,integration_trial.rst,6_1_final,0.788,0,0.153,0,0,125010,53.4,"sign-off of sultana_mdu_trial on run 103's layout: figures recorded at 6d3f046 by runs of every check that gives one (setup +0.788 on rst_n recovery into the fetch synchronizer, hold +0.153, 142.6 mW, 374,835 um of wire); a full run with the release 1.7 base run for the block: SIGNOFF PASS, 31 checks, DRC with the extra rules 2,976 s, faults 6 of 6, record 17 of 17, with the two project-own tool rows in signoff/pending; the two M4.d markers of the black-box copy again, not counted"
 105,integration_trial.rst,6_1_final,0.788,0,0.153,0,0,125010,53.4,"make signoff in a clean clone of 6d3f046, 3 h 47 min, SIGNOFF_JOBS=4 SIGNOFF_THREADS=2: SIGNOFF PASS with the kit's extra DRC rules on base (DRC 5,944 s), ECO (5,858 s), compact (4,369 s), low-power (4,472 s), speed grade (5,134 s), memory derivative (3,435 s) and sultana_mdu_trial (5,172 s); SIGNOFF OPEN on the compact ECO revision (4,539 s) with its setup row alone; every own check passes, trial-budgets among them; the seven block layouts equal to release 1.7 by the four layout digests, the trial's DEF and netlist equal to run 103 (figures of the trial); make release in a second clone stopped for memory after the base and ECO release runs passed"
 106,integration_trial.rst,6_1_final,0.788,0,0.153,0,0,125010,53.4,"make release in the clone of run 105 at d350ab7, 108 minutes, SIGNOFF_JOBS=4 SIGNOFF_THREADS=3 TRIAL_SIGNOFF_THREADS=3: SIGNOFF PASS under the release bars on base, ECO, compact, low-power, speed grade, memory derivative (main rules, 744 to 1,354 s) and sultana_mdu_trial (main and extra rules, 3,314 s), 31 checks each; no release run for the compact ECO revision; every own check passes; the trial's mutant check passes with its five survivors of runs 100 to 105 (figures of the trial)"
+107,integration_trial.rst,6_1_final,1.153,0,0.032,0,0,765626,50.4,"the trial's five surviving mutants through both benches, the own checks and port traces: 6 caught by command-decoder, 28 by reset-xcheck, 20 and 95 by the new make port-rules, 102 equivalent by argument (the equivalence checker undecided on 102 and 28); make revision-port-rules on the low-power and memory derivative RTL; the base's sign-off at a1442bf with the two new faults: SIGNOFF PASS, 31 checks, faults 8 of 8, DRC with the extra rules 1,667 s at -j 4 (figures of the base)"
