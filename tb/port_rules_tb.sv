@@ -42,32 +42,7 @@ module port_rules_tb;
   logic dec_valid;
   logic dec_ready = 1'b1;
 
-  sultana_mdu dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out),
-    .cur_data(cur_data),
-    .cur_valid(cur_valid),
-    .cur_ready(cur_ready),
-    .prv_data(prv_data),
-    .prv_valid(prv_valid),
-    .prv_ready(prv_ready),
-    .bgi_data(bgi_data),
-    .bgi_valid(bgi_valid),
-    .bgi_ready(bgi_ready),
-    .bgo_data(bgo_data),
-    .bgo_valid(bgo_valid),
-    .bgo_ready(bgo_ready),
-    .cmd_data(cmd_data),
-    .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
-    .dec_data(dec_data),
-    .dec_valid(dec_valid),
-    .dec_ready(dec_ready)
-  );
+  sultana_mdu dut (.*);
 
   // RUN SETTINGS
   string test = "header_order";
