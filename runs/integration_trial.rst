@@ -783,4 +783,5 @@ The base's sign-off with the two new faults, at commit a1442bf in the clone of r
 A first run, at commit fe41d19 with the 900-cycle stall, failed its mutant and fault checks with ``No space left on
 device``: each copy of the project that those checks make takes about 3 GB, and older clones had filled the disk.
 Its other 29 checks passed. The clones were removed and the run repeated on the final bench, as above. The base's
-mutant check keeps its two survivors, 3 and 9.
+mutant check keeps its two survivors, 3 and 9. At commit 9c2cb9f, whose bench connects the block's ports with ``.*``,
+the fault check alone passed again, 8 of 8.
