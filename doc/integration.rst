@@ -165,9 +165,9 @@ with more than six sinks, which is where the ECO's registers took the spare inpu
 Reset and test
 --------------
 
-- ``rst_n`` may be asserted at any time and must stay low for at least 3 cycles of ``clk``. Its release passes
-  through the block's two-flop synchronizer, so the logic leaves reset at the second rising edge of ``clk`` after
-  ``rst_n`` rises, ``cmd_ready`` rises at the third, and the first command word can move at the fourth.
+- ``rst_n`` may be asserted at any time and must stay low for at least 3 periods of ``clk``, whether ``clk`` runs or
+  not. Its release passes through the block's two-flop synchronizer, so the logic leaves reset at the second rising edge
+  of ``clk`` after ``rst_n`` rises, ``cmd_ready`` rises at the third, and the first command word can move at the fourth.
 - After a reset the fetch engine, the command source and motion search must restart with the block at a CTU boundary.
   A CTU cut by the reset is dropped.
 - ``test_mode`` is high only on the tester. It bypasses the synchronizer, so ``rst_n`` then acts directly and the
@@ -177,8 +177,8 @@ Reset and test
   with ``scan_en`` high at 30 MHz. ``scan_en`` then falls for one capture cycle at the same clock and rises again for
   the next shift, so it toggles on every pattern and is timed as an input in mode ``shift``.
 - ``test_mode`` may change only while ``rst_n`` is low, when both inputs of the reset multiplexer are low. After
-  ``test_mode`` falls, ``rst_n`` must stay low for at least 3 cycles of ``clk``, so that the logic leaves reset
-  through the synchronizer and not from whatever the last pattern left in it.
+  ``test_mode`` falls, ``rst_n`` must stay low for at least 3 periods of ``clk``, whether ``clk`` runs or not, so that
+  the logic leaves reset through the synchronizer and not from whatever the last pattern left in it.
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. The ECO's registers joined the chain of their nearest
 register, as listed in the ECO layout's log.

@@ -222,7 +222,7 @@ The CTU header:
 
 A header with ``x`` of 30 or more is malformed. Its CTU is processed without neighbor classes, it neither reads nor writes the neighbor store, and each of its records has the error bit set.
 
-A CTU's header must come before any data beat of that CTU. The block holds all three input streams (ready low) until the header of the CTU whose beat is next on that stream has been accepted. The block keeps the contexts of up to three CTUs: the one in the quadtree engine, the one in the difference array and the one arriving. ``cmd_ready`` is low while all three are held, so a register write that follows a fourth header waits behind it.
+A CTU's header must come before any data beat of that CTU. The block holds all three input streams (ready low) until the header of the CTU whose beat is next on that stream has been accepted. The block keeps the contexts of up to three CTUs. A context is held from the edge that accepts its header to the edge after the one that accepts its CTU's last record, and ``cmd_ready`` is low while three are held, so a register write that follows a fourth header waits behind it.
 
 Processing
 ----------
@@ -256,6 +256,7 @@ The foreground map of the CTU is dilated with a 3x3 maximum, the window operator
 Neighbors outside the CTU:
 
 - Above, above left and above right come from the CTUs of the row above, left from the CTU to the left, all of the same channel and all before dilation.
+- Each channel's CTUs come in raster order, each picture from (0, 0), with none skipped or repeated. In any other order the neighbor classes that a CTU reads are undefined.
 - Above is used only when ``y > 0``, left only when ``x > 0``, above left only when both hold, and above right only when ``y > 0``, the header's last-column bit is clear and ``x < 29``.
 - Each channel has a valid flag, cleared by reset and set by the channel's CTU (0, 0). While it is clear, no neighbor outside the CTU is used.
 - A CTU with a malformed header uses no neighbor outside itself.
@@ -370,7 +371,7 @@ Throughput and latency
 
 With all streams valid and both output readies high, the block takes one beat of each input stream per cycle and one CTU every 258 cycles, the two extra cycles being the state beats on ``bgi``.
 
-From the edge that accepts a CTU's last data beat (the last of its ``cur``, ``prv`` and ``bgi`` beats) to the edge that accepts its last record, at most 100 cycles pass when ``dec_ready`` and ``bgo_ready`` are held high and the header came in time.
+From the edge that accepts a CTU's last data beat (the last of its ``cur``, ``prv`` and ``bgi`` beats) to the edge that accepts its last record, at most 100 cycles pass when ``dec_ready`` and ``bgo_ready`` are high at every edge from the one that accepts the CTU's header to the one that accepts its last record.
 
 Where requests meet
 -------------------
@@ -382,8 +383,8 @@ Where requests meet
      - Outcome
    * - a picture buffer bank pair, written by a stream and read by the array in one cycle
      - the read wins, and the stream's ready is low in that cycle
-   * - a stream a whole CTU ahead of the others
-     - allowed for one CTU; it waits for a free buffer slot and, on ``bgi``, for a free state register
+   * - a stream ahead of the others
+     - a stream may take every beat of CTU n+1, and the first beat of CTU n+2 into its input register, while another stream is still on CTU n; it waits for a free buffer slot and, on ``bgi``, for a free state register
    * - the two class state registers
      - a CTU's state beats wait until a register is free; a register is freed once its CTU has been classified
    * - the array and the quadtree engine
@@ -400,7 +401,7 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` low clears every register of the block at once, whether ``clk`` runs or not. Its release passes through a two-stage synchronizer, so the logic leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. ``cmd_ready`` rises at the third such edge, so the first command word can move at the fourth. The minimum reset is 3 cycles of ``clk`` low. The SRAMs keep their contents. While the logic is in reset, every ready and valid output is low, and no port accepts a transfer. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly, so the logic leaves reset as ``rst_n`` rises, ``cmd_ready`` rises at the first rising edge after that and the first command word can move at the second. ``test_mode`` may change only while ``rst_n`` is low, and after ``test_mode`` falls ``rst_n`` must stay low for at least 3 cycles of ``clk``, so that the logic leaves reset through the synchronizer.
+``rst_n`` low clears every register of the block at once, whether ``clk`` runs or not. Its release passes through a two-stage synchronizer, so the logic leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. ``cmd_ready`` rises at the third such edge, so the first command word can move at the fourth. ``rst_n`` must stay low for at least 3 periods of ``clk``, whether ``clk`` runs or not. The SRAMs keep their contents. While the logic is in reset, every ready and valid output is low, and no port accepts a transfer. In ``test_mode`` the synchronizer is bypassed and ``rst_n`` acts directly, so the logic leaves reset as ``rst_n`` rises, ``cmd_ready`` rises at the first rising edge after that and the first command word can move at the second. ``test_mode`` may change only while ``rst_n`` is low, and after ``test_mode`` falls ``rst_n`` must stay low for at least 3 periods of ``clk``, whether ``clk`` runs or not, so that the logic leaves reset through the synchronizer.
 
 The streams carry no framing. After a reset the block takes the first beat of each input stream as beat 0 of a CTU (on ``bgi`` the first state beat) and the first command word as a new command. The register set returns to its reset values and every neighbor valid flag is cleared. The fetch engine, the command source and motion search must restart with the block at a CTU boundary. A CTU that was cut by the reset is dropped, and any of its records that had not left are lost.
 
@@ -437,6 +438,7 @@ cycle.
 
 A picture's two SRAMs are read together and written together, and never read in two consecutive cycles. A stream whose
 input register holds a pixel beat writes it in the first cycle without a read that has a free slot for it, and its
-``ready`` is low while the beat waits. As in the base, every ``ready`` is computed from the block's own state and never from a ``valid`` in the same
-cycle, a stream may run one CTU ahead of the others and no further, and the order of readies while ``dec_ready`` or
-``bgo_ready`` is low is free.
+``ready`` is low while the beat waits. As in the base, every ``ready`` is computed from the block's own state and never
+from a ``valid`` in the same cycle, a stream may take every beat of CTU n+1, and the first beat of CTU n+2 into its
+input register, while another stream is still on CTU n, and the order of readies while ``dec_ready`` or ``bgo_ready`` is
+low is free.

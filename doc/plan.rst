@@ -53,10 +53,11 @@ Picture buffers
 
 Each picture has four 256x64 banks, two bank pairs of 128 bits. Beat ``i`` of a CTU goes to pair ``i%2`` at address
 ``{slot, i/2}``, and ``slot`` alternates between CTUs, so the two slots are ping-pong copies. Bank 0 of a pair holds
-pixels 0 to 7 and bank 1 pixels 8 to 15. A single-port bank can't be written and read in one cycle. Splitting the beats by
-parity lets the array read beat ``i-1`` from one pair while the ingest writes beat ``i`` into the other, so a CTU streams
-through at one beat per cycle. When a stream's write and the array's read meet on one pair, the read wins and the stream
-is held for that cycle, which makes its lead odd. A stream may run one CTU ahead into the other slot and no further.
+pixels 0 to 7 and bank 1 pixels 8 to 15. A single-port bank can't be written and read in one cycle. Splitting the beats
+by parity lets the array read beat ``i-1`` from one pair while the ingest writes beat ``i`` into the other, so a CTU
+streams through at one beat per cycle. When a stream's write and the array's read meet on one pair, the read wins and
+the stream is held for that cycle, which makes its lead odd. A stream may take every beat of CTU n+1, and the first beat
+of CTU n+2 into its input register, while another stream is still on CTU n.
 
 Twelve banks give the three pictures, two slots each. The thirteenth macro, 512x16, holds 32 neighbor words for each of
 the 16 channels.
@@ -127,9 +128,9 @@ enable on ``scan_en``. The tree is balanced to the port registers, and the banks
 read registers.
 
 ``rst_n`` is asserted asynchronously and released through ``mdu_reset_sync``, two flops, so the logic leaves reset two
-edges after ``rst_n`` rises. In ``test_mode`` the synchronizer is bypassed. The minimum reset is 3 cycles of ``clk``. The
-only reset synchronizer is the crossing of the block. The SRAMs are never reset; the slot and beat counters say what is
-valid.
+edges after ``rst_n`` rises. In ``test_mode`` the synchronizer is bypassed. ``rst_n`` must stay low for at least 3
+periods of ``clk``, whether ``clk`` runs or not. The only reset synchronizer is the crossing of the block. The SRAMs are
+never reset; the slot and beat counters say what is valid.
 
 Scan uses eight chains of about equal length, stitched by placement, shifted at 30 MHz. No chain ends on the first stage
 of the reset synchronizer. A test holds ``test_mode`` high throughout, and ``scan_en`` falls for one capture cycle at the
@@ -1194,10 +1195,10 @@ The RTL is the base's. Each RTL change that was weighed is held back, because th
 Latency, back-pressure and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade adds no register on any path, so the latency budget is the base's: the worst CTU takes 95 of the 100
-cycles, and each of the RTL changes above would have cost one of the five spare cycles where it lay on the record
-path. Every stream keeps the base's ready and valid behavior cycle for cycle, as do reset and the first CTU after it.
-The recovery of the reset's release into every register is timed at 6.667 ns, and the minimum reset stays at 3 cycles.
+The grade adds no register on any path, so the latency budget is the base's: the worst CTU takes 95 of the 100 cycles,
+and each of the RTL changes above would have cost one of the five spare cycles where it lay on the record path. Every
+stream keeps the base's ready and valid behavior cycle for cycle, as do reset and the first CTU after it. The recovery
+of the reset's release into every register is timed at 6.667 ns, and the minimum reset stays at 3 periods of ``clk``.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -1298,15 +1299,14 @@ of each CTU follows the last one after three cycles rather than two. The sustain
 CTU, one less than the specification's 514.
 
 Every stream keeps the base's rules. ``ready`` is computed a cycle ahead from the next cycle's state, the input register
-holds one beat, and a stream whose beat can't be written is held. A stream may fill the other slot, a whole CTU ahead,
-and no further. Only the base's three conditions hold the array (a full ``bgo`` FIFO, the first classes of a CTU ready
-before the previous CTU's classes are in the quadtree engine, a beat not yet written by all three pictures). The first
-two also hold all three streams, the third only the reads, so that a stream may still run ahead. Each of them acts
-only when a read is about to be issued. A read once issued always runs to the end of its second half, since nothing
-behind the read registers can stop, so no hold ever falls between the two halves of a beat. A stream held between two
-beats simply delays the read of the later beat, for one cycle or for many, and the read follows its write at once. A stream a CTU ahead writes into the other slot in
-the cycles between reads, and its write never meets a read of the same macro because reads and writes never share a
-cycle.
+holds one beat, and a stream whose beat can't be written is held. Only the base's three conditions hold the array (a
+full ``bgo`` FIFO, the first classes of a CTU ready before the previous CTU's classes are in the quadtree engine, a beat
+not yet written by all three pictures). The first two also hold all three streams, the third only the reads, so that a
+stream may still run ahead. Each of them acts only when a read is about to be issued. A read once issued always runs to
+the end of its second half, since nothing behind the read registers can stop, so no hold ever falls between the two
+halves of a beat. A stream held between two beats simply delays the read of the later beat, for one cycle or for many,
+and the read follows its write at once. A stream a CTU ahead writes into the other slot in the cycles between reads, and
+its write never meets a read of the same macro because reads and writes never share a cycle.
 
 The classifier hands a CTU's nodes to the quadtree engine at edge 11 after its last beat (see the latency budget), when
 the engine has long finished the CTU before, and the CTU's new state leaves ``bgo`` about as soon. The next CTU's first
@@ -1390,8 +1390,8 @@ Reset
 ~~~~~
 
 Every new register is reset (the read tags, the half flags, the read registers and their select), and the macros are
-never reset, as in the base. The minimum reset stays at 3 cycles, and the first CTU after a reset starts with an empty
-schedule, so its first read comes in the cycle after the last of the three pictures has written beat 0.
+never reset, as in the base. The minimum reset stays at 3 periods of ``clk``, and the first CTU after a reset starts
+with an empty schedule, so its first read comes in the cycle after the last of the three pictures has written beat 0.
 
 Floorplan
 ~~~~~~~~~
