@@ -785,3 +785,49 @@ device``: each copy of the project that those checks make takes about 3 GB, and 
 Its other 29 checks passed. The clones were removed and the run repeated on the final bench, as above. The base's
 mutant check keeps its two survivors, 3 and 9. At commit 9c2cb9f, whose bench connects the block's ports with ``.*``,
 the fault check alone passed again, 8 of 8.
+
+Run 108: make signoff in a clean clone on a new machine
+-------------------------------------------------------
+
+The machine was replaced, with no build left from earlier runs. ``make signoff`` in a clean clone of commit 5d784c1,
+with ``SIGNOFF_JOBS=4 SIGNOFF_THREADS=2 TRIAL_SIGNOFF_THREADS=2``, rebuilt all eight configurations from the RTL and
+ran their sign-off with the kit's extra DRC rules. It took 3 h 56 min. The commits after 6d3f046 change no RTL, flow,
+constraint or sign-off configuration, so the layouts are expected to be the same.
+
+- SIGNOFF PASS on the base, the ECO revision, the compact, the low-power revision, the speed grade, the memory
+  derivative and ``sultana_mdu_trial`` (31 checks each). SIGNOFF OPEN on the compact ECO revision, with its setup row
+  alone (-4.9008 ns).
+- Every own check passed, ``port-rules`` among them (twice), and the trial's six.
+- The blocks' runs took 67 to 99 minutes each. DRC with the extra rules took 4,040 to 5,984 s on the blocks and
+  5,996 s on the trial.
+- The digests below come from ``make layout-digest``, ``lp-layout-digest``, ``fast-layout-digest`` and
+  ``m512-layout-digest``.
+  - The final DEF and GDS of the base, ECO, compact and compact ECO revisions equal the digests in the scan enable
+    record.
+  - The low-power revision's and the memory derivative's DEF, netlist and GDS equal those in their own records.
+  - The trial's final DEF and netlist equal run 103's (d34ef1dd, 91c14c14).
+  - No digest of the speed grade's layout, or of the four earlier netlists, was written down before. Their first 20
+    digits are listed here so that the next build can be compared:
+
+::
+
+    4c24c4514fdda9189879  build/fast/flow/6_1_final.def
+    067658bfd3b39526cc6e  build/fast/flow/6_1_final.v
+    9735bc772c79e1d39669  build/fast/flow/6_1_final.gds
+    ab7318cb28ac6c60a515  build/flow/6_1_final.v
+    923b6d9dd94cc3b4c1d8  build/eco/flow/6_1_final.v
+    29a56e897667476c7f76  build/compact/flow/6_1_final.v
+    aa79706650f98d3a96a6  build/compact_eco/flow/6_1_final.v
+
+The layouts are unchanged, so the pictures in this folder still show them. Excerpts::
+
+    PASS  slack        42 of 42 items passed, 2160 s
+    PASS  drc          3 of 3 items passed, 5849 s
+    PASS  faults       8 of 8 items passed, 33 s
+    SIGNOFF PASS sultana_mdu: 31 passed; not applicable: frozen, rebuilt, levels
+    OPEN  slack        41 of 42 items passed, 1822 s
+    SIGNOFF OPEN sultana_mdu_compact_eco (not signed off): 31 passed; open: slack; not applicable: rebuilt, levels
+    PASS  drc          3 of 3 items passed, 5996 s
+    SIGNOFF PASS sultana_mdu_trial: 31 passed; not applicable: frozen, rebuilt, goals
+    BUDGET fetch_ready_out      out 3.3 ns, used 2.156 ns (65%) at u_mdu/prv_ready
+    TRIAL BUDGETS PASS
